@@ -161,12 +161,25 @@ ci-tile: floorplan-check
 scan-check-tile: $(BUILD)/tile/9_final.odb
 	$(PYTHON) scripts/scan_shift.py $(BUILD)/tile/9_final.v --top llrc_tile --build $(BUILD)/scan/tile
 
-.PHONY: scan-check-tile
-
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 include flow/top/top.mk
+
+# Scan shift simulation of a final top, with the tile netlist under it
+scan-check-top_%: $(BUILD)/top_%/9_final.odb
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/top_$*/9_final.v --top llrc_top \
+	    --block $(TILE_VIEWS)/llrc_tile.v --build $(BUILD)/scan/top_$* --timeout 5400
+
+# The committed supply sources of each revision must be its bump list's
+top-power-sources-%: $(BUILD)/top_%/3_pdn.odb
+	@mkdir -p $(BUILD)/top_$*/reports
+	@$(PYTHON) scripts/bump_sources.py $(BUILD)/top_$*/reports/3_pdn.bumps --variant $* \
+	    --out $(BUILD)/top_$*/reports/power.toml
+	@cmp -s $(BUILD)/top_$*/reports/power.toml signoff/llrc_top.$*.power.toml \
+	    || { echo "signoff/llrc_top.$*.power.toml differs from the bumps of $(BUILD)/top_$*/3_pdn.odb"; exit 1; }
+
+.PHONY: scan-check-tile
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -194,5 +207,31 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from its RTL to GDS, then the sign-off runs, recorded in
+# runs/signoff.csv, and the project's own checks. Each step runs even after
+# one fails, so that one run shows every miss.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS      ?= scan-check-tile scan-check-top_reva scan-check-top_revb \
+                   top-power-sources-reva top-power-sources-revb
+
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views NUM_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory top_reva-final top_revb-final NUM_THREADS=$(SIGNOFF_THREADS)
+	@failed=""; \
+	$(SIGNOFF) run signoff/llrc_tile.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/llrc_tile \
+	    || failed="$$failed llrc_tile"; \
+	for variant in reva revb; do \
+	    $(SIGNOFF) run signoff/llrc_top.toml -D variant=$$variant --record -j $(SIGNOFF_THREADS) \
+	        --out $(BUILD)/signoff/llrc_top-$$variant || failed="$$failed llrc_top-$$variant"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check NUM_THREADS=$(SIGNOFF_THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF RUN PASS"
+
 FORCE:
-.PHONY: FORCE floorplan-check ci
+.PHONY: FORCE floorplan-check ci signoff

@@ -440,6 +440,7 @@ def main():
     parser.add_argument("--block", nargs="*", default=[], help="netlists of hardened blocks that the level instantiates")
     parser.add_argument("--build", default="build/scan")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=600, help="simulation time-out in seconds")
     args = parser.parse_args()
     started = time.time()
 
@@ -507,9 +508,9 @@ def main():
 
     # Shift
     try:
-        result = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=600)
+        result = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        fail("simulation did not end within 600 s")
+        fail(f"simulation did not end within {args.timeout} s")
     with open(os.path.join(args.build, "simulation.log"), "w") as log:
         log.write(result.stdout + result.stderr)
     samples = [line.split() for line in result.stdout.splitlines() if line.startswith("SHIFT ") and line != "SHIFT DONE"]

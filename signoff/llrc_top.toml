@@ -1,11 +1,12 @@
 # ============================================================================
 # llrc_top.toml : sign-off configuration of the top, both revisions
 # ============================================================================
-include = "signoff/llrc_top.limits.toml"
+include = ["signoff/llrc_top.limits.toml", "signoff/llrc_top.$variant.power.toml"]
 name    = "llrc_top-$variant"
 design  = "design.json"
 
-# CI's early run names a folder without views, so that the tile is a black box
+# CI's early run names a folder without views, so that the tile is a black box.
+# Each revision's supply enters at its bumps, listed in its own power file.
 [vars]
 variant    = "reva"
 tile_views = "build/tile/views"

@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
     parser.add_argument("--gds", action="append", required=True, help="cell layouts")
     parser.add_argument("--empty", default="", help="regular expression of cells left empty")
+    parser.add_argument("--block", action="append", default=[],
+                        help="layout of a hardened block, whose cells replace those of the same name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,6 +59,20 @@ def main():
             target.clear()
             target.copy_tree(cell)
             replaced.add(cell.name)
+
+    # A block's layout brings its own cell tree. Read over the top's, each
+    # cell of the same name is replaced: the block itself and the kit cells
+    # and vias that it shares with the top.
+    for path in args.block:
+        if not os.path.isfile(path):
+            sys.exit(f"stream.py: {path} is missing")
+        block_options = kdb.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.OverwriteCell
+        library = kdb.Layout()
+        library.read(path)
+        names = {cell.name for cell in library.each_cell()}
+        layout.read(path, block_options)
+        replaced.update(names)
 
     # KLayout names the via cells it makes from LEF and DEF vias VIA_*
     empty = re.compile(args.empty) if args.empty else None

@@ -96,6 +96,7 @@ set side_layer       M4
 set side_track       0.048
 set side_offset      0.012
 set pin_length       0.240
+set port_buffer      BUFx2_ASAP7_75t_R
 set north_tracks    12
 set south_tracks   100
 set west_tracks     10

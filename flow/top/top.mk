@@ -8,6 +8,8 @@
 #
 #   5_trial_grt.odb  global route of the placed top, before the clock tree,
 #                    with the hub's track use
+#   6_cts.odb to 9_final.odb, 9_final.gds with the tiles' layout merged,
+#   9_final.v and 9_final.spef
 
 top_DESIGN   := llrc_top
 top_RTL       = $(sort $(filter-out %/fakeregfile_128x64.v,$(wildcard rtl/common/*.sv rtl/hub/*.sv rtl/tile/*.sv))) \
@@ -18,6 +20,7 @@ top_SDC      := flow/sdc/llrc_top.func.sdc
 top_MODES    := func shift
 top_VARIANTS := reva revb
 TILE_VIEWS   ?= $(BUILD)/tile/views
+TILE_GDS     ?= $(BUILD)/tile/9_final.gds
 
 top_FLOW      = flow/top/setup.tcl flow/top/pins.tcl $(FLOW_LIB) $(top_SDC)
 top_VIEWS     = $(wildcard $(TILE_VIEWS)/llrc_tile.lef $(TILE_VIEWS)/llrc_tile_*.lib)
@@ -76,17 +79,17 @@ top-tile-estimate: $(TILE_ESTIMATE)/llrc_tile.lef
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# $(call top_stage,VARIANT,STAGE,INPUT,SCRIPT,TARGET)
+# $(call top_stage,VARIANT,STAGE,INPUT,SCRIPT,TARGET[,MORE_INPUTS])
 define top_stage
-$(BUILD)/top_$(1)/$(2).hash: $(BUILD)/top_$(1)/$(3) $(TILE_VIEWS)/llrc_tile.lef FORCE
-	@$(STAMP) $$@ $(BUILD)/top_$(1)/$(3) flow/top/$(4) $$(top_FLOW) $$(top_VIEWS) \
+$(BUILD)/top_$(1)/$(2).hash: $(BUILD)/top_$(1)/$(3) $(TILE_VIEWS)/llrc_tile.lef $(6) FORCE
+	@$(STAMP) $$@ $(BUILD)/top_$(1)/$(3) flow/top/$(4) $$(top_FLOW) $$(top_VIEWS) $(6) \
 	    --setting NUM_THREADS=$(NUM_THREADS) --setting VARIANT=$(1) --setting TILE_VIEWS=$(TILE_VIEWS)
 
 $(BUILD)/top_$(1)/$(2).odb: $(BUILD)/top_$(1)/$(2).hash
 	@mkdir -p $(BUILD)/top_$(1)/logs
 	@echo "[top_$(1)] $(2)"
 	@DESIGN=$(top_DESIGN) BUILD_DIR=$(BUILD)/top_$(1) SDC_FILE=$(top_SDC) NUM_THREADS=$(NUM_THREADS) \
-	    VARIANT=$(1) TILE_VIEWS=$(TILE_VIEWS) \
+	    VARIANT=$(1) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/$(4) > $(BUILD)/top_$(1)/logs/$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/top_$(1)/logs/$(2).log; exit 1; }
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
@@ -101,6 +104,12 @@ $(eval $(call top_stage,$(1),3_pdn,2_floorplan.odb,pdn.tcl,pdn))
 $(eval $(call top_stage,$(1),4_gpl,3_pdn.odb,place_global.tcl,gpl))
 $(eval $(call top_stage,$(1),5_place,4_gpl.odb,place_detail.tcl,place))
 $(eval $(call top_stage,$(1),5_trial_grt,5_place.odb,route_trial.tcl,trial-grt))
+$(eval $(call top_stage,$(1),6_cts,5_place.odb,cts.tcl,cts))
+$(eval $(call top_stage,$(1),7_grt,6_cts.odb,route_global.tcl,grt))
+$(eval $(call top_stage,$(1),8_route,7_grt.odb,route_detail.tcl,drt))
+$(eval $(call top_stage,$(1),9_final,8_route.odb,final.tcl,final,$(TILE_GDS)))
+
+$(BUILD)/top_$(1)/9_final.gds: $(BUILD)/top_$(1)/9_final.odb
 
 # CI: each mode's SDC on the placed database, then the placement checks
 top_$(1)-check-%: $(BUILD)/top_$(1)/4_gpl.odb
@@ -111,7 +120,7 @@ top_$(1)-check-%: $(BUILD)/top_$(1)/4_gpl.odb
 	    || { grep -E "CHECK FAIL|ERROR" $(BUILD)/top_$(1)/logs/check_$$*.log; exit 1; }
 	@grep -h "All checks passed" $(BUILD)/top_$(1)/logs/check_$$*.log
 
-top_$(1): top_$(1)-trial-grt
+top_$(1): top_$(1)-final
 .PHONY: top_$(1)
 endef
 

@@ -1,0 +1,49 @@
+# ============================================================================
+# route_global.tcl : top global route and repair
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+stage_open 6_cts.odb placement 1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The router copies a macro's obstructions on the layer below its top layer
+# onto the top layer, which would close M7 over the tiles' M6. M8 is given
+# as its top layer instead, with no capacity, so M7 stays open over the
+# tiles and no guide reaches M8 (run P2).
+set router_ceiling_layer M8
+set_routing_layers -signal $min_signal_layer-$router_ceiling_layer -clock $min_clock_layer-$router_ceiling_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set_global_routing_layer_adjustment $router_ceiling_layer 1.0
+global_route \
+    -congestion_report_file $report_dir/7_grt.congestion.rpt \
+    -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+stage_read_sdc
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin $hold_margin -verbose
+kit_dont_use
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_grt.congestion_final.rpt
+global_connect
+
+write_guides $build_dir/7_grt.guide
+set guides [open $build_dir/7_grt.guide]
+set ceiling_guides [llength [regexp -all -inline -line " $router_ceiling_layer\$" [read $guides]]]
+close $guides
+if {$ceiling_guides} {
+    utl::error FLW 43 "$ceiling_guides route guides on $router_ceiling_layer, which carries power only"
+}
+
+estimate_parasitics -global_routing
+stage_save 7_grt
+stage_report 7_grt
