@@ -196,7 +196,8 @@ fixed in this specification.
 3 Findings during implementation
 ================================
 
-The testbench found the case below on the RTL. It is open.
+The testbench found the case below on the RTL. It is fixed in the
+specification and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -212,14 +213,17 @@ The testbench found the case below on the RTL. It is open.
        with a readout stalled while the others combine. A row meets a filler
        jump or a wrap every few LLRs, so the beats in flight after the
        almost-full flag complete more words than the reserve of 20, and a
-       request FIFO overflows. The bound shows the same need at any L while
-       code blocks may be as short as 64 symbols.
+       request FIFO overflows. An exact count shows 22 words at any L while
+       code blocks may be shorter than 108 symbols.
      - critical
-     - Open. Tighter descriptor checks (SYMBOLS >= 104, L >= 106), input
-       pacing after each segment end, or a larger reserve; each changes
-       this specification.
-     - ``+test=backpressure +dense_filler=451`` (fails, kept out of the
-       twelve runs) and the bound in the run records.
+     - A START is refused with ERROR unless every code block has at least
+       108 symbols and ``Ncb - F >= 106`` (interface 2.13). Within these
+       limits the exact count gives at most 21 words, which RESERVE 20
+       covers (plan 5.1). Every code block must then carry at least 108 Qm
+       bits in each slot.
+     - ``ahb`` run (the L = 18 descriptor, and 107 symbols and L = 105 each
+       alone, end in ERROR), the ``backpressure`` run's stall on case
+       ``dense`` (21 words, passes) and ``model/reserve_search.py`` (PASS).
 
 4 Checked without a fault
 =========================

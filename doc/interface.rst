@@ -316,7 +316,17 @@ FE as defined in the plan. A START that fails any of them ends with ERROR.
 - ``F < K - 2 Zc``
 - ``FS >= 8`` and ``Ncb - FE >= 8``
 - ``CB_COUNT * ceil(Ncb / 64) * 64 <= 32768``
-- ``SYMBOLS(r) >= 64`` for every ``r < CB_COUNT``
+- ``SYMBOLS(r) >= 108`` for every ``r < CB_COUNT``
+- ``Ncb - F >= 106``
+
+The last two rules bound the words that one row can complete from the beats
+still in flight after the almost-full flag. With both met, an exact count over
+every buffer geometry and segment start finds at most 21 words, which is what
+RESERVE covers (plan 5.1). One symbol or one position less (107 symbols, or
+``Ncb - F = 105``) allows 22 words, and a request FIFO can then overflow. The cost is that every code block must carry
+at least 108 Qm bits in each slot and that buffers of fewer than 106
+non-filler positions are refused. With Zc = 1, N is at most 66, so a
+descriptor that fails ``Zc >= 2`` also fails ``Ncb - F >= 106``.
 
 3 AHB-Lite behaviour
 ====================

@@ -347,20 +347,54 @@ Popped word to ``bk_`` through a hub register           1 cycle
 A beat accepted in cycle ``n`` thus reaches the stream engines in cycle
 ``n + 10`` and has its words in the FIFO by cycle ``n + 14``. The almost-full
 threshold is ``DEPTH - RESERVE`` entries, counted over the FIFO entries and
-the words held in the stream engine, and RESERVE covers the words that can
-still arrive after the hub has seen the flag. ``DEPTH`` and ``RESERVE`` are
-parameters of ``llrc_tile``. Both are set from the figures below.
+the words held in the stream engine. ``DEPTH`` and ``RESERVE`` are parameters
+of ``llrc_tile``.
 
-=================================================  =====  ============================
+The flag is registered from that count, so the count is at most
+``THRESHOLD - 1`` when the flag is last seen clear, and the beats accepted in
+the 14 cycles up to the fall of ``sym_ready`` are not yet in it. If one row
+completes W words from those beats, the FIFO peaks at ``THRESHOLD - 1 + W``
+with no entry leaving, as during a readout, so RESERVE must be at least
+``W - 1``.
+
+A row takes at most eight consecutive non-filler indices per beat, 112 over
+the window. A filler jump or segment end (f of them) and an Ncb wrap (w of
+them) each let the row end a word early, which bounds W by
+``floor((119 + 14 f + 7 w) / 8)``, or 21 words for ``2 f + w <= 8``. Short
+pieces between breaks cannot all start at the worst in-word offsets, so the
+descriptor limits are taken from an exact count of the words of every window
+over every buffer geometry and every segment start
+(``model/reserve_search.py``), not from the number of breaks. The terms are
+listed below.
+
+=================================================  =====  ==========================================
 Term                                               Words  Basis
-=================================================  =====  ============================
-One word for each beat in flight after the flag    14     latencies above
-Two breaks in the window, two words each           4      cycle model, ``edges`` case
-Count crossing the threshold, word held            2      RTL
+=================================================  =====  ==========================================
+Words one row completes from the 14 beats          21     exact count, SYMBOLS >= 108 and L >= 106
+Count below the threshold when the flag is clear   -1     RTL
 RESERVE                                            20
-=================================================  =====  ============================
+=================================================  =====  ==========================================
 
-A break is a filler jump, an Ncb wrap or a segment end.
+The exact count for code blocks whose FE is a multiple of 4, as ``K - 2 Zc``
+always is, is given below as the most words of one row in one window.
+
+================  ========  ========  ========
+SYMBOLS >=        L >= 96   L >= 105  L >= 106
+================  ========  ========  ========
+64                25        25        25
+104               23        22        22
+107               23        22        22
+108               23        22        21
+112               21        21        21
+================  ========  ========  ========
+
+The descriptor checks (interface 2.13) therefore refuse code blocks of fewer
+than 108 symbols and buffers of fewer than 106 non-filler positions. Of the
+pairs of limits that keep W at 21 this one has the lowest SYMBOLS limit (with
+L >= 96, 110 symbols are needed). One symbol or one position less allows 22
+words, one more than RESERVE 20 covers. The cost is that every code block must
+carry at least 108 Qm bits in each slot. The legal ``dense`` case reaches the
+21 words, and the tile's FIFOs take it without overflow.
 
 The depth comes from the first synthesis and from the workload's throughput.
 At RESERVE 20, depth 16 leaves no threshold and depth 24 leaves four entries,

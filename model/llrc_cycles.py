@@ -2,6 +2,8 @@
 # ============================================================================
 # llrc_cycles.py : cycle model of the input path and crossbar
 # ============================================================================
+# Returns 1 on a window above RESERVE or an overflow. Seen to fail on a case of
+# 104-symbol code blocks at L = 110, whose window holds 22 words.
 
 import argparse
 import collections
@@ -19,35 +21,34 @@ import llrc_model as model
 ACCEPT_TO_STREAM  = 10   # beat accepted in cycle n, st_ in cycle n + 10
 STREAM_TO_FIFO    = 4    # st_ in cycle n, words visible at rq_ by n + 4
 FIFO_WRITES       = 2    # FIFO write ports
-ENGINE_HOLD       = 1    # words the stream engine holds beyond the writes
 GRANT_TO_REMOVAL  = 3    # grant decided in cycle d, entry gone from rq_ in d + 3
 VISIBLE_ENTRIES   = 3    # entries presented on rq_valid and rq_tile
-
-# Breaks (filler jump, Ncb wrap, code-block edge) one row may meet in the
-# lanes of the round trip; each costs up to two extra words.
-RESERVE_BREAKS    = 1
 
 # ============================================================================
 # Reserve
 # ============================================================================
 
+WINDOW_BEATS      = ACCEPT_TO_STREAM + STREAM_TO_FIFO
 
-def reserve_terms(breaks=RESERVE_BREAKS):
-    """Words that can still enter a FIFO after its flag is set, term by term."""
-    return collections.OrderedDict([
-        ("one word per beat in flight",      ACCEPT_TO_STREAM + STREAM_TO_FIFO),
-        ("breaks, two words each",           2 * breaks),
-        ("flag crossing with two writes",    FIFO_WRITES - 1),
-        ("word held in the stream engine",   ENGINE_HOLD),
-    ])
+# Words of one row from the beats in flight that RESERVE covers, the bound below
+# at 2 f + w = 8. reserve_search.py finds no window above it within the
+# descriptor limits (SYMBOLS >= 108, L >= 106).
+WINDOW_WORDS      = 21
 
-
-def derived_reserve(breaks=RESERVE_BREAKS):
-    return sum(reserve_terms(breaks).values())
+# The flag is registered from the FIFO count plus the engine's words, so the
+# count is at most THRESHOLD - 1 when the flag is last seen clear.
+RESERVE           = WINDOW_WORDS - 1
 
 
-def covered_window(breaks=RESERVE_BREAKS):
-    return ACCEPT_TO_STREAM + STREAM_TO_FIFO + 2 * breaks
+def window_bound(filler_breaks, wraps):
+    """Words of one row from a window with f filler jumps or segment ends and w Ncb wraps.
+
+    Each piece between breaks starts at an in-word offset of at most 7 (0
+    after a wrap) and ends its last word early at a break, which gives
+    floor((8 B + 7 + 14 f + 7 w) / 8) for a window of B beats.
+    """
+    lanes = model.LANES * WINDOW_BEATS
+    return (lanes + 7 + 14 * filler_breaks + 7 * wraps) // model.LANES
 
 
 # ============================================================================
@@ -272,7 +273,7 @@ def worst_window(desc, beats):
     The beats accepted in the fourteen cycles up to the flag's own cycle reach
     the FIFO after the flag, split halves included.
     """
-    span = ACCEPT_TO_STREAM + STREAM_TO_FIFO
+    span = WINDOW_BEATS
     per_source = collections.defaultdict(lambda: [0] * desc.qm)
     for item in internal_beats(desc, beats):
         for row, words in enumerate(item.words):
@@ -310,7 +311,7 @@ def main(argv=None):
     parser.add_argument("--depth", type=int, action="append",
                         help="FIFO depth (repeatable; default 16, 24 and 32)")
     parser.add_argument("--reserve", type=int, default=None,
-                        help="almost-full reserve (default: derived from the round trip)")
+                        help="almost-full reserve (default: derived from the window bound)")
     parser.add_argument("--hold", type=parse_hold, action="append", default=[],
                         metavar="CYCLE:LENGTH", help="cycles without grants, as for a readout")
     parser.add_argument("--scan-hold", type=parse_hold, default=None, metavar="LENGTH:STEP",
@@ -327,18 +328,22 @@ def main(argv=None):
         print(f"error: {args.case} holds an invalid descriptor ({', '.join(failures)})")
         return 1
 
-    reserve = derived_reserve() if args.reserve is None else args.reserve
+    reserve = RESERVE if args.reserve is None else args.reserve
     depths = args.depth or [16, 24, 32]
     window = worst_window(desc, beats)
     print(f"case {args.case}: Qm {desc.qm}, {desc.cb_count} code blocks, "
           f"{desc.total_slots} slots, {len(beats)} beats, {meta[7]} LLRs offered")
     print(f"words completed per row and internal beat: {words_per_beat(desc, beats)}")
     print(f"most words of one row from the beats of one round trip: {window} "
-          f"(the derived reserve covers {covered_window()})")
+          f"(the reserve covers {WINDOW_WORDS})")
+    status = 0
+    if window > WINDOW_WORDS:
+        print("error: the window exceeds the words that RESERVE covers")
+        status = 1
     print("reserve terms:")
-    for name, value in reserve_terms().items():
-        print(f"  {name:34} {value:3}")
-    print(f"  {'RESERVE':34} {derived_reserve():3}")
+    print(f"  {'words of one row in the window':34} {WINDOW_WORDS:3}")
+    print(f"  {'count below the threshold':34} {-1:3}")
+    print(f"  {'RESERVE':34} {RESERVE:3}")
     if args.reserve is not None:
         print(f"  {'RESERVE used':34} {reserve:3}")
     if args.hold:
@@ -346,7 +351,6 @@ def main(argv=None):
     print()
     print(f"{'DEPTH':>5} {'threshold':>9} {'LLRs/100':>8} {'cycles':>7} {'stalls':>6} "
           f"{'splits':>6} {'full':>5} {'max occ':>7} {'held':>4} {'late':>4}")
-    status = 0
     for depth in depths:
         if depth - reserve < 1:
             print(f"{depth:5} {depth - reserve:9}  not feasible: the reserve fills the FIFO")

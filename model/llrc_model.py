@@ -24,6 +24,8 @@ TILES             = 8
 LANES             = 8
 GOLD_OFFSET       = 1600
 READOUT_LANES     = 64
+MIN_SYMBOLS       = 108
+MIN_LENGTH        = 106
 
 REG_CFG_MODE      = 0x020
 REG_CFG_LIFT      = 0x024
@@ -128,10 +130,12 @@ def check_descriptor(desc):
         failures.append("FS >= 8")
     if desc.ncb - geo.filler_end < 8:
         failures.append("Ncb - FE >= 8")
+    if geo.length < MIN_LENGTH:
+        failures.append(f"Ncb - F >= {MIN_LENGTH}")
     if desc.cb_count * -(-desc.ncb // 64) * 64 > STORE_LLRS:
         failures.append("CB_COUNT * ceil(Ncb/64) * 64 <= 32768")
-    if any(count < 64 for count in desc.symbols):
-        failures.append("SYMBOLS(r) >= 64")
+    if any(count < MIN_SYMBOLS for count in desc.symbols):
+        failures.append(f"SYMBOLS(r) >= {MIN_SYMBOLS}")
     return failures
 
 

@@ -183,7 +183,7 @@ def random_descriptor(rng):
         qm = rng.choice(model.BITS_PER_SYMBOL)
         length = ncb - filler
         cb_count = rng.randrange(1, 4)
-        symbols = tuple(max(64, rng.randrange(length // (2 * qm), 2 * length // qm + 2))
+        symbols = tuple(max(model.MIN_SYMBOLS, rng.randrange(length // (2 * qm), 2 * length // qm + 2))
                         for _ in range(cb_count))
         desc = model.Descriptor(qm=qm, base_graph=base_graph, zc=zc, ncb=ncb, filler=filler,
                                 symbols=symbols, slots=rng.randrange(1, 4),

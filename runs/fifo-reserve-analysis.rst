@@ -2,15 +2,14 @@
 R1 Request FIFO reserve on short buffers
 =============================================
 
-The ``backpressure`` run's ``dense_stall`` block with F = 451 (BG1, Zc = 23,
-Ncb = 469, L = 18, 256QAM, sixteen code blocks) overflows a request FIFO on
-descriptors that pass every check: the ``no_overflow`` assertion of
-``llrc_fifo`` fires at about 8,785 ns with ``+test=backpressure
-+dense_filler=451``. With F = 450 (L = 19) the FIFOs reach exactly 32 of 32.
-The run is kept out of the twelve runs as a listed miss (tb/README.rst,
-section 3, and ``signoff/pending``).
+The ``backpressure`` run's stall on sixteen code blocks with F = 451 (BG1,
+Zc = 23, Ncb = 469, L = 18, 256QAM) overflowed a request FIFO on
+descriptors that passed every check of the time: the ``no_overflow``
+assertion of ``llrc_fifo`` fired at about 8,785 ns. With F = 450 (L = 19) the
+FIFOs reached exactly 32 of 32. The descriptor checks then asked only for
+``SYMBOLS(r) >= 64`` and placed no limit on L.
 
-Bound
+Cause
 =====
 
 ``rq_full`` is registered from the FIFO count plus the engine's pending words,
@@ -29,41 +28,78 @@ ends at the window's end, which gives
    W <= floor((119 + 14 f + 7 w) / 8)
 
 with f the filler jumps and segment ends and w the Ncb wraps in the window.
-W <= 21 holds exactly when 2f + w <= 8. The plan's two breaks give 18.
+W <= 21 holds exactly when 2f + w <= 8. The plan's first table counted two
+breaks and 18 words. On short buffers and short code blocks a window holds
+far more breaks.
 
-An exhaustive search over the splits of L into FS and Ncb - FE (each at least
-8), the residues of FE and Ncb modulo 8 and every segment start gave the
-results below.
+Exact count
+===========
 
-=================================================  ===================  ===========
-Limits                                             Worst words per row  Verdict
-=================================================  ===================  ===========
-SYMBOLS >= 104, L from 106 to 140                  21                   covered
-SYMBOLS >= 104, L from 96 to 105                   22 to 23             not covered
-SYMBOLS >= 64 (the present check), any L           23 or more           not covered
-=================================================  ===================  ===========
+``python3 model/reserve_search.py`` counts the words of every window over
+every split of L into FS and Ncb - FE (each at least 8), every residue of FE
+and Ncb modulo 8 and every segment start, and cross-checks its word formation
+with the cycle model on six cases. It runs in about two minutes and ended as
+below.
 
-With the present SYMBOLS >= 64 a window can hold two segment ends and a filler
-jump in each piece. A search with the cycle model's own word formation found
-22 words in 14 accepted beats on a realistic block (BG1, Zc = 17, Ncb = 604,
-F = 67, SYMBOLS 64 to 75, eight slots and two transmissions). An overflow in
-the RTL also needs a readout hold aligned with such a window, which has not
-been shown outside the short-buffer case. The plan's table and the cycle
-model (which derives 18 from one break) both understate the need.
+.. code-block:: text
 
-Options
-=======
+   worst words per row, FE modulo 8 in (0, 4) (real code blocks)
+     SYMBOLS >=   L >= 96  L >= 104  L >= 105  L >= 106  L >= 107  L >= 110
+             64        25        25        25        25        25        25
+            104        23        23        22        22        22        22
+            107        23        23        22        22        22        22
+            108        23        22        22        21        21        21
+            112        21        21        21        21        21        21
+   PASS: at most 21 words per row at SYMBOLS >= 108 and L >= 106
 
-No change was made. The options, each with its cost, are:
+The limits first proposed, 104 symbols and L >= 106, are not enough. The
+search finds 22 words there, and the cycle model finds them on a real block
+(BG1, Zc = 3, Ncb = 161, F = 51, code blocks of 104 to 114 symbols).
 
-* Raise the descriptor checks to SYMBOLS >= 104 and L >= 106. This is
-  provable, but restricts E to at least 104 Qm bits per code block and slot
-  and makes several present test cases illegal.
-* Pace the input in the hub, holding ``sym_ready`` low for two cycles after
-  each segment end. With SYMBOLS >= 64 this covers the words in flight when
-  FS and Ncb - FE are each at least 112, so the piece checks must rise too.
-* Build the tile with a larger reserve at depth 32, which lowers the
-  almost-full threshold and the throughput (depth 24 with reserve 20 gave
-  2,446 LLRs per 100 cycles).
+Fix
+===
 
-The choice changes the specification and is open.
+The descriptor checks now refuse a START with any ``SYMBOLS(r) < 108`` or
+``Ncb - F < 106`` (``descriptors_valid`` in ``rtl/hub/llrc_regs.sv``,
+interface 2.13). RESERVE stays at 20 and DEPTH at 32, so the throughput is
+unchanged. The cost falls on the descriptors: every code block must carry at
+least 108 Qm bits in each slot. Pacing the input in the hub after each segment
+end, or a larger reserve (2,446 LLRs per 100 cycles at depth 24 with reserve
+20), were not taken.
+
+The results before and after are listed below. The runs after the fix are
+``signoff run signoff/llrc_top.toml --only lock,design,bench`` and the same
+for ``llrc_tile``, both on the working tree after commit ``c495597``.
+
+===========================================  ===========================  ============================
+Check                                        Before                       After
+===========================================  ===========================  ============================
+Descriptors of L = 18 (F = 451)              accepted, FIFO overflows     ERROR (``ahb`` run)
+107 symbols, or ``Ncb - F = 105``            accepted                     ERROR, each alone
+``reserve_search.py``                        FAIL, 22 words               PASS, 21 words
+Legal worst case (``dense``, 21 words)       not built                    ``backpressure`` run passes
+Bench, top and tile                          12 runs, L = 18 left out     12 of 12 pass at both levels
+===========================================  ===========================  ============================
+
+The ``dense`` case (BG1, Zc = 23, Ncb = 561, F = 451, L = 110, sixteen code
+blocks of 108 to 115 symbols, 256QAM) holds a 21-word window. In the cycle
+model a 40-cycle hold from cycle 586 fills a FIFO to exactly 32 of 32. The
+testbench runs it twice in the ``backpressure`` run. First its readout of
+code block 0 is requested 50 beats into the last slot and held for 300
+cycles. Then its input is paused in the last slot until every FIFO has
+drained and resumed under the held readout, so that the FIFOs fill from
+empty. A probe of the FIFO counts in a copy of the testbench, kept out of the
+repository, found the peaks below, with no overflow at any point.
+
+===================================================  ===================
+Sweep                                                Most FIFO entries
+===================================================  ===================
+Request 0 to 200 beats into the last slot            28 (at 50, and 24 more)
+Resume 16 to 200 beats into the last slot            30 (at 60)
+===================================================  ===================
+
+The RTL did not reach 32. Its almost-full count takes a beat's words, as a
+bound, as soon as the beat enters the stream engine's beat register, so fewer
+beats are uncounted after the flag than the 14 of the bound. This is the
+likely reason for the margin of two entries, but it was not traced. The bound itself rests on the exact count and on the
+``no_overflow`` assertion, which no run has fired since the fix.

@@ -15,6 +15,16 @@ module llrc_tb;
   localparam int MAX_LINES  = 512;
   localparam int STORE_LLRS = 32768;
 
+  // Descriptor limits checked at START
+  localparam int MIN_SYMBOLS = 108;
+  localparam int MIN_LENGTH  = 106;
+
+  // Beats of the last slot of case dense at which its stalled readout is requested, and at
+  // which its paused input resumes under a held readout
+  localparam int DENSE_REQUEST_BEAT = 50;
+  localparam int DENSE_RESUME_FULL  = 60;
+  localparam int DENSE_RESUME_LATE  = 170;
+
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_CTRL       = 12'h004;
   localparam logic [11:0] ADDR_STATUS     = 12'h008;

@@ -84,25 +84,36 @@
     geo_words = 8 * geo_beats;
   endfunction
 
-  // Checks made by the design at START
-  function automatic bit descriptors_valid();
+  // Rules of the descriptor checks made at START that the shadow breaks
+  function automatic int broken_rules();
+    int count;
     decode_descriptors();
-    if (cfg_ncb > geo_n)
-      return 1'b0;
-    if (cfg_filler >= geo_k - 2 * cfg_zc)
-      return 1'b0;
-    if (geo_fs < 8)
-      return 1'b0;
-    if (cfg_ncb - geo_fe < 8)
-      return 1'b0;
-    if (cfg_cb_count * geo_beats * 64 > STORE_LLRS)
-      return 1'b0;
-    for (int r = 0; r < cfg_cb_count; r++)
-      if (cfg_symbols[r] < 64)
-        return 1'b0;
+    count = 0;
     if (cfg_zc < 2)
-      return 1'b0;
-    return 1'b1;
+      count++;
+    if (cfg_ncb > geo_n)
+      count++;
+    if (cfg_filler >= geo_k - 2 * cfg_zc)
+      count++;
+    if (geo_fs < 8)
+      count++;
+    if (cfg_ncb - geo_fe < 8)
+      count++;
+    if (cfg_cb_count * geo_beats * 64 > STORE_LLRS)
+      count++;
+    for (int r = 0; r < cfg_cb_count; r++) begin
+      if (cfg_symbols[r] < MIN_SYMBOLS) begin
+        count++;
+        break;
+      end
+    end
+    if (geo_len < MIN_LENGTH)
+      count++;
+    return count;
+  endfunction
+
+  function automatic bit descriptors_valid();
+    return broken_rules() == 0;
   endfunction
 
   // ==========================================================================
@@ -537,6 +548,6 @@
   // Small one-slot QPSK block used wherever a start must run to its end quickly
   task automatic build_small_case(input int cb_count, input int slots);
     for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64 + 8 * r;
+      synth_symbols[r] = MIN_SYMBOLS + 8 * r;
     build_case("small", 0, 1, 4, 200, 8, cb_count, slots, 1, 0, 95, -1, -1);
   endtask

@@ -1,6 +1,9 @@
 // ============================================================================
 // llrc_tb_tests.svh : test sequences selected by +test=NAME
 // ============================================================================
+// Seen to fail: the ahb run on a copy of llrc_regs.sv without the Ncb - F
+// check, and the backpressure run on a tile whose almost-full room has bit 3
+// stuck at 1 (dense_resume at 170 beats).
 
   // ==========================================================================
   // Common sequences
@@ -142,16 +145,16 @@
 
     // early sym_last, then a slot without sym_last
     for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64 + 3 * r;
+      synth_symbols[r] = MIN_SYMBOLS + 3 * r;
     build_case("early_last", 1, 1, 4, 200, 8, 2, 2, 1, 8'h00, 90, 0, -1);
     run_block(0, "early_last");
     build_case("missing_last", 1, 1, 4, 200, 8, 2, 2, 1, 8'h00, 90, -1, 0);
     run_block(0, "missing_last");
 
     // code-block edges inside beats, filler and cycled RVs; LENGTH_ERROR clears at the start
-    synth_symbols[0] = 67;
-    synth_symbols[1] = 75;
-    synth_symbols[2] = 90;
+    synth_symbols[0] = 115;
+    synth_symbols[1] = 115;
+    synth_symbols[2] = 130;
     build_case("crossing", 2, 0, 8, 528, 24, 3, 2, 2, 8'b00_10_11_01, 85, -1, -1);
     stream_valid_percent = 60;
     stream_tail_cycles   = 4;
@@ -161,12 +164,12 @@
 
     // One beat in sixteen cycles at 256QAM, with crossing beats, an early and a missing sym_last.
     // No FIFO nears its threshold of DEPTH - RESERVE (12) words here. A row gets one word per
-    // beat and two more at each break, and a row segment of at least 64 LLRs (8 beats, 128
+    // beat and two more at each break, and a row segment of at least 108 LLRs (14 beats, 224
     // cycles) has at most three breaks. An arbiter grants a waiting source within eight cycles,
-    // so each FIFO drains 16 words in the 128 cycles that bring it at most 14.
-    synth_symbols[0] = 67;
-    synth_symbols[1] = 75;
-    synth_symbols[2] = 90;
+    // so each FIFO drains 28 words in the 224 cycles that bring it at most 20.
+    synth_symbols[0] = 115;
+    synth_symbols[1] = 115;
+    synth_symbols[2] = 130;
     build_case("sparse", 3, 1, 8, 400, 16, 3, 2, 2, 8'b00_10_11_01, 90, 1, 2);
     stream_gap_cycles  = 15;
     stream_ready_watch = 1'b1;
@@ -178,7 +181,7 @@
     // that falls just after a word boundary completes two words in one beat, so the FIFO entries
     // of every row take words on their second write port.
     for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64 + (2 * r) % 9;
+      synth_symbols[r] = MIN_SYMBOLS + (2 * r) % 9;
     build_case("jumps256", 3, 1, 4, 141, 7, 16, 2, 2, 8'b00_00_10_00, 95, -1, -1);
     run_block(0, "jumps256");
 
@@ -189,13 +192,13 @@
     run_block(0, "wrap");
 
     // eight transmissions of eight slots, the most that a block holds
-    synth_symbols[0] = 64;
+    synth_symbols[0] = MIN_SYMBOLS;
     build_case("max_slots", 0, 1, 4, 200, 8, 1, 8, 8, 8'b01_11_10_00, 90, -1, -1);
     run_block(0, "max_slots");
 
     // every code block that the store holds
     for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64;
+      synth_symbols[r] = MIN_SYMBOLS;
     build_case("store_full", 3, 1, 48, 2048, 0, 16, 1, 1, 8'h00, 100, -1, -1);
     run_block(0, "store_full");
   endtask
@@ -206,6 +209,7 @@
 
   task automatic test_backpressure;
     string name;
+    int    resume;
     if (!$value$plusargs("case=%s", name))
       name = "workload";
     load_case(name);
@@ -240,33 +244,35 @@
 
     // a long stall on the first beat of a readout while later code blocks combine
     for (int block = 0; block < 3; block++)
-      long_stall_block(64 + 7 * block, 300);
+      long_stall_block(MIN_SYMBOLS + 7 * block, 300);
     dense_stall_block();
+    if ($value$plusargs("dense_resume=%d", resume)) begin
+      dense_resume_block(resume);
+    end else begin
+      dense_resume_block(DENSE_RESUME_FULL);
+      dense_resume_block(DENSE_RESUME_LATE);
+    end
   endtask
 
-  // The same stall on buffers of L = 19 in 16 code blocks (BG1, Zc = 23, Ncb = 469, FS = 10).
-  // Each row meets a filler jump or a wrap about every five LLRs, so beats complete three
-  // words and the FIFOs take the most words that can follow the almost-full flag. Code
-  // blocks 8 to 15 lie at local addresses 64 to 127. Each position takes about 50 LLRs,
-  // so small scales keep the sums below saturation. +dense_filler=N changes F.
+  // Case dense holds 21 words of one row in the 14 beats of one round trip, the most that the
+  // descriptor limits allow and exactly what RESERVE covers. Code block 0 is requested some
+  // beats into the last slot (+dense_at=N) and its first beat is held off for 300 cycles, so
+  // no word is granted and the FIFOs fill to the almost-full threshold and the words in
+  // flight. Code blocks 8 to 15 lie at local addresses 72 to 143.
   task automatic dense_stall_block;
     int    target;
-    int    filler;
+    int    offset;
     string what;
-    if (!$value$plusargs("dense_filler=%d", filler))
-      filler = 450;
-    what = "dense_stall";
-    for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64 + (3 * r) % 7;
-    build_scale_limit = 5;
-    build_case(what, 3, 0, 23, 469, filler, 16, 1, 2, 8'b01_11_10_00, 100, -1, -1);
-    build_scale_limit = 0;
+    if (!$value$plusargs("dense_at=%d", offset))
+      offset = DENSE_REQUEST_BEAT;
+    what = "dense";
+    load_case(what);
     setup_block();
     write_start(1'b1);
     fork
       stream_case();
       begin
-        wait (stream_running && stream_index >= slot_first_beat[model_slots - 1]);
+        wait (stream_running && stream_index >= slot_first_beat[model_slots - 1] + offset);
         target     = reads_accepted + 1;
         ready_mode = 2;
         ready_hold = 300;
@@ -274,6 +280,41 @@
         wait (ldpc_valid === 1'b1);
         if (!stream_running)
           fail({what, ": the input ended before the stalled readout began"});
+        wait_readouts(target, 20 * blk_beats + 700);
+        ready_mode = 0;
+      end
+    join
+    wait_outcome(EVENT_DONE, 4000, what);
+    check_received(what);
+    read_all_blocks();
+    release_block(what);
+  endtask
+
+  // Case dense with its input paused in the last slot until every FIFO has drained, and resumed
+  // (+dense_resume=N beats into the slot) while a held readout of code block 0 keeps every grant
+  // back. The FIFOs fill from empty, so the resume beat alone sets which words are in flight when
+  // the almost-full flag rises. DENSE_RESUME_FULL fills one FIFO to DEPTH - 2 entries, the most
+  // seen. At DENSE_RESUME_LATE a flag that rises a few words late overflows a FIFO.
+  task automatic dense_resume_block(input int resume);
+    int    first;
+    int    target;
+    string what;
+    what = "dense_resume";
+    load_case("dense");
+    setup_block();
+    write_start(1'b1);
+    first = slot_first_beat[model_slots - 1] + resume;
+    stream_beats(0, first);
+    sym_allowed = 1'b1;
+    clk_wait(100);
+    target     = reads_accepted + 1;
+    ready_mode = 2;
+    ready_hold = 300;
+    request_readout(0, 4000);
+    clk_wait(4);
+    fork
+      stream_beats(first, case_beat_count - first);
+      begin
         wait_readouts(target, 20 * blk_beats + 700);
         ready_mode = 0;
       end
@@ -430,6 +471,17 @@
   task automatic expect_start_error(input string what);
     if (descriptors_valid())
       fail({what, ": the testbench takes these descriptors as valid"});
+    start_error(what);
+  endtask
+
+  // As expect_start_error, for descriptors that break exactly one rule
+  task automatic expect_rule_error(input string what);
+    if (broken_rules() != 1)
+      fail($sformatf("%s: the descriptors break %0d rules, not one", what, broken_rules()));
+    start_error(what);
+  endtask
+
+  task automatic start_error(input string what);
     bus_write(ADDR_CTRL, CTRL_START);
     starts_counted++;
     wait_outcome(EVENT_ERROR, 0, what);
@@ -581,32 +633,53 @@
     for (int r = 0; r < 6; r++)
       shadow_update(ADDR_SYMBOLS + 12'(4 * r), 32'((r < 4) ? 100 + r : 196 + r));
 
-    // invalid descriptors, one rule at a time
+    // invalid descriptors, one rule at a time, on BG2 with Zc = 4 (FE = 32, N = 200), F = 8
+    // and Ncb = 200 (L = 192). An F that is not below K - 2Zc leaves FS at 0, and Zc below 2
+    // leaves N below MIN_LENGTH, so those two rules are only met together with another.
     build_small_case(2, 1);
     write_case_regs();
     bus_write(ADDR_LIFT, {1'b0, 15'd201, 7'd0, 9'd4});
-    expect_start_error("Ncb above N");
-    bus_write(ADDR_LIFT, {1'b0, 15'd39, 7'd0, 9'd4});
-    expect_start_error("Ncb - FE below 8");
+    expect_rule_error("Ncb above N");
+    bus_write(ADDR_LIFT, {1'b0, 15'd135, 7'd0, 9'd16});
+    expect_rule_error("Ncb - FE below 8");
     bus_write(ADDR_LIFT, {1'b0, 15'd200, 7'd0, 9'd4});
     bus_write(ADDR_FILLER, 32'd32);
     expect_start_error("F not below K - 2Zc");
     bus_write(ADDR_FILLER, 32'd25);
-    expect_start_error("FS below 8");
+    expect_rule_error("FS below 8");
     bus_write(ADDR_FILLER, 32'd8);
-    bus_write(ADDR_SYMBOLS + 12'd4, 32'd63);
-    expect_start_error("SYMBOLS below 64");
+    bus_write(ADDR_SYMBOLS + 12'd4, 32'(MIN_SYMBOLS - 1));
+    expect_rule_error("SYMBOLS one below its limit");
+    bus_write(ADDR_SYMBOLS + 12'd4, 32'(MIN_SYMBOLS));
+    bus_write(ADDR_LIFT, {1'b0, 15'(MIN_LENGTH + 7), 7'd0, 9'd4});
+    expect_rule_error("L one below its limit");
+
+    // 16 buffers of L = 18 (BG1, Zc = 23, Ncb = 469, F = 451), on which a request FIFO
+    // overflowed while L was not checked
+    for (int r = 0; r < 16; r++)
+      synth_symbols[r] = MIN_SYMBOLS + (3 * r) % 7;
+    build_case("short_buffers", 3, 0, 23, 469, 451, 16, 1, 2, 8'b01_11_10_00, 100, -1, -1);
+    write_case_regs();
+    expect_rule_error("buffers of L = 18");
+    build_small_case(2, 1);
     write_case_regs();
     bus_write(ADDR_LIFT, {1'b0, 15'd50, 7'd0, 9'd1});
     bus_write(ADDR_FILLER, 32'd0);
     expect_start_error("Zc below 2");
     for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64;
+      synth_symbols[r] = MIN_SYMBOLS;
     build_case("store_over", 0, 1, 48, 2112, 0, 16, 1, 1, 8'h00, 100, -1, -1);
     write_case_regs();
-    expect_start_error("code blocks beyond the store");
+    expect_rule_error("code blocks beyond the store");
+
+    // both limits met exactly (Ncb = MIN_LENGTH + 8 and F = 8) run to DONE
+    build_case("limits", 2, 1, 4, MIN_LENGTH + 8, 8, 2, 1, 1, 8'h00, 100, -1, -1);
+    write_case_regs();
+    if (broken_rules() != 0 || geo_len != MIN_LENGTH || cfg_symbols[1] != MIN_SYMBOLS)
+      fail("the block at the descriptor limits is not built at them");
+    run_block(0, "limits");
     if (!$value$plusargs("bad=%s", bad_text))
-      bad_text = "bad_ncb,bad_filler,bad_tail,bad_store,bad_symbols,bad_zc";
+      bad_text = "bad_ncb,bad_filler,bad_tail,bad_store,bad_symbols,bad_symbols_limit,bad_length,bad_zc";
     split_list(bad_text);
     foreach (list_items[index]) begin
       load_case(list_items[index]);
@@ -655,7 +728,7 @@
 
     // fabric reset in mid-traffic: the core runs on, DONE is not reported
     for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64 + 8 * r;
+      synth_symbols[r] = MIN_SYMBOLS + 8 * r;
     build_case("fabric_reset", 0, 1, 4, 200, 8, 3, 4, 1, 8'h00, 100, -1, -1);
     setup_block();
     bus_write(ADDR_IRQ_ENABLE, 32'hF);
@@ -787,7 +860,7 @@
 
     // reset in mid-traffic, with a request and a beat held through it
     for (int r = 0; r < 16; r++)
-      synth_symbols[r] = 64 + 8 * r;
+      synth_symbols[r] = MIN_SYMBOLS + 8 * r;
     build_case("core_reset", 0, 1, 4, 200, 8, 3, 4, 1, 8'h00, 100, -1, -1);
     setup_block();
     bus_write(ADDR_IRQ_ENABLE, 32'h4);
@@ -1181,6 +1254,7 @@
     int fe;
     int n;
     int filler;
+    int ncb_low;
     int ncb;
     int cb_limit;
     int cb_count;
@@ -1190,18 +1264,21 @@
       blocks = 6;
     bus_write(ADDR_IRQ_ENABLE, 32'hF);
     for (int block = 0; block < blocks; block++) begin
+      // Zc from 3 leaves room for L >= MIN_LENGTH in both base graphs; one block in four
+      // takes the shortest Ncb that the draw allows
       bg       = $urandom_range(1);
-      zc       = 2 + $urandom_range(30);
+      zc       = 3 + $urandom_range(29);
       fe       = (bg == 0) ? 20 * zc : 8 * zc;
       n        = (bg == 0) ? 66 * zc : 50 * zc;
-      filler   = $urandom_range(fe - 8);
-      ncb      = fe + 8 + $urandom_range(n - fe - 8);
+      filler   = $urandom_range((fe - 8 < n - MIN_LENGTH) ? fe - 8 : n - MIN_LENGTH);
+      ncb_low  = (fe + 8 > filler + MIN_LENGTH) ? fe + 8 : filler + MIN_LENGTH;
+      ncb      = ncb_low + (($urandom_range(3) == 0) ? 0 : $urandom_range(n - ncb_low));
       cb_limit = STORE_LLRS / (64 * ((ncb + 63) / 64));
       cb_count = 1 + $urandom_range(((cb_limit < 4) ? cb_limit : 4) - 1);
       slots         = 1 + $urandom_range(2);
       transmissions = 1 + $urandom_range(2);
       for (int r = 0; r < 16; r++)
-        synth_symbols[r] = 64 + $urandom_range(120);
+        synth_symbols[r] = MIN_SYMBOLS + $urandom_range(120);
       build_case($sformatf("random_%0d", block), $urandom_range(3), bg, zc, ncb, filler, cb_count, slots,
                  transmissions, $urandom_range(255), 80 + $urandom_range(20), -1, -1);
       stream_valid_percent = 70 + $urandom_range(30);

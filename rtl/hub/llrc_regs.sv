@@ -259,7 +259,7 @@ module llrc_regs (
     always_comb begin
         symbols_ok = 1'b1;
         for (int r = 0; r < 16; r++) begin
-            if ((4'(r) <= cfg_cb) && (cfg_symbols[r] < 17'd64)) begin
+            if ((4'(r) <= cfg_cb) && (cfg_symbols[r] < 17'd108)) begin
                 symbols_ok = 1'b0;
             end
         end
@@ -268,6 +268,7 @@ module llrc_regs (
     assign descriptors_valid = ({1'b0, cfg_ncb} <= n_total)
                                && ((16'(cfg_filler) + 16'd8) <= systematic_end)
                                && ((systematic_end + 16'd8) <= {1'b0, cfg_ncb})
+                               && ((16'(cfg_filler) + 16'd106) <= {1'b0, cfg_ncb})
                                && (store_words <= 14'd512)
                                && symbols_ok
                                && (cfg_zc >= 9'd2);

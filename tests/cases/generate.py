@@ -37,6 +37,7 @@ class Case:
     coherent:    bool = False
     unit:        float = 1.0
     erasures:    float = 0.0
+    failures:    tuple = ()
 
 
 CASES = [
@@ -66,7 +67,7 @@ CASES = [
          covers="256QAM, all eight rows"),
     Case("tboms8",
          model.Descriptor(qm=6, base_graph=2, zc=32, ncb=1600, filler=28,
-                          symbols=(100, 99), slots=4, transmissions=2,
+                          symbols=(109, 108), slots=4, transmissions=2,
                           rv=(0, 2, 3, 1), c_init=0x3141592),
          seed=105,
          covers="eight slots, four per transmission, slot starts past the filler"),
@@ -78,43 +79,77 @@ CASES = [
          covers="E above L, rows longer than L, RV list wrap, sums at 127"),
     Case("edges",
          model.Descriptor(qm=8, base_graph=1, zc=7, ncb=234, filler=27,
-                          symbols=(101, 102, 99, 97, 66), slots=2, transmissions=2,
+                          symbols=(111, 110, 110, 113, 109), slots=2, transmissions=2,
                           rv=(2, 3, 0, 1), c_init=0x5555555),
          seed=107, unit=0.5, erasures=0.03,
          covers="jumps at every lane, split beats, a four-word beat, one-lane last beat, erasures"),
     Case("contend",
          model.Descriptor(qm=6, base_graph=2, zc=40, ncb=2000, filler=16,
-                          symbols=(64, 330, 330, 330), slots=2, transmissions=1,
+                          symbols=(108, 330, 330, 330), slots=2, transmissions=1,
                           rv=(0, 0, 0, 0), c_init=0x1D2C3B4),
          seed=109,
          covers="short first code block, readouts while the other code blocks combine"),
     Case("small",
          model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1000, filler=20,
-                          symbols=(100, 101, 102), slots=1, transmissions=1,
+                          symbols=(108, 109, 110), slots=1, transmissions=1,
                           rv=(2, 0, 0, 0), c_init=0x00ABCDE),
          seed=108,
          covers="short one-slot block for reset, AHB, backpressure and readout tests"),
+    Case("shortest",
+         model.Descriptor(qm=8, base_graph=2, zc=7, ncb=model.MIN_LENGTH + 7, filler=7,
+                          symbols=(model.MIN_SYMBOLS + 2, model.MIN_SYMBOLS + 4,
+                                   model.MIN_SYMBOLS, model.MIN_SYMBOLS),
+                          slots=1, transmissions=2,
+                          rv=(3, 0, 0, 2), c_init=0x2468ACE),
+         seed=110, unit=0.25,
+         covers=f"shortest legal buffer and code blocks, L = {model.MIN_LENGTH}, "
+                f"{model.MIN_SYMBOLS} symbols"),
+    Case("dense",
+         model.Descriptor(qm=8, base_graph=1, zc=23, ncb=561, filler=451,
+                          symbols=(113, 110, 109, 113, 109, 108, 111, 112,
+                                   110, 112, 110, 115, 112, 112, 115, 114),
+                          slots=1, transmissions=2, rv=(2, 0, 3, 2), c_init=0x13579BD),
+         seed=111, unit=0.25,
+         covers=f"{cycles.WINDOW_WORDS} words of one row in {cycles.WINDOW_BEATS} beats, "
+                f"the most that the limits allow, 16 code blocks"),
 ]
 
 BAD_CASES = [
     Case("bad_ncb",
-         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1001, filler=20, symbols=(100, 101)),
-         seed=0, covers="Ncb above N"),
+         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1001, filler=20, symbols=(108, 109)),
+         seed=0, covers="Ncb above N",
+         failures=("Ncb <= N",)),
     Case("bad_filler",
-         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1000, filler=153, symbols=(100, 101)),
-         seed=0, covers="FS below 8"),
+         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1000, filler=153, symbols=(108, 109)),
+         seed=0, covers="FS below 8",
+         failures=("FS >= 8",)),
     Case("bad_tail",
-         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=167, filler=20, symbols=(100, 101)),
-         seed=0, covers="fewer than 8 positions past the filler"),
+         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=167, filler=20, symbols=(108, 109)),
+         seed=0, covers="fewer than 8 positions past the filler",
+         failures=("Ncb - FE >= 8",)),
     Case("bad_store",
          model.Descriptor(qm=6, base_graph=1, zc=384, ncb=25344, filler=0, symbols=(4000, 4000)),
-         seed=0, covers="code blocks larger than the store"),
+         seed=0, covers="code blocks larger than the store",
+         failures=("CB_COUNT * ceil(Ncb/64) * 64 <= 32768",)),
     Case("bad_symbols",
-         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1000, filler=20, symbols=(100, 63)),
-         seed=0, covers="code block shorter than 64 symbols"),
+         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1000, filler=20, symbols=(108, 63)),
+         seed=0, covers="code block of 63 symbols",
+         failures=(f"SYMBOLS(r) >= {model.MIN_SYMBOLS}",)),
+    Case("bad_symbols_limit",
+         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=1000, filler=20,
+                          symbols=(model.MIN_SYMBOLS + 1, model.MIN_SYMBOLS - 1)),
+         seed=0, covers=f"code block of {model.MIN_SYMBOLS - 1} symbols, one below the limit",
+         failures=(f"SYMBOLS(r) >= {model.MIN_SYMBOLS}",)),
+    Case("bad_length",
+         model.Descriptor(qm=6, base_graph=2, zc=20, ncb=200, filler=201 - model.MIN_LENGTH,
+                          symbols=(108, 109)),
+         seed=0, covers=f"Ncb - F of {model.MIN_LENGTH - 1}, one below the limit",
+         failures=(f"Ncb - F >= {model.MIN_LENGTH}",)),
+    # Zc = 1 leaves N at most 66, so the Ncb - F check fails as well
     Case("bad_zc",
-         model.Descriptor(qm=2, base_graph=2, zc=1, ncb=50, filler=0, symbols=(64,)),
-         seed=0, covers="Zc below 2"),
+         model.Descriptor(qm=2, base_graph=2, zc=1, ncb=50, filler=0, symbols=(108,)),
+         seed=0, covers="Zc below 2",
+         failures=("Zc >= 2", f"Ncb - F >= {model.MIN_LENGTH}")),
 ]
 
 # ============================================================================
@@ -248,6 +283,13 @@ def check_coverage(case, beats):
         require(desc.slot_symbols % model.LANES != 0, "no short last beat")
         histogram = cycles.words_per_beat(desc, beats)
         require(max(histogram) >= 4, "no beat completes four words")
+    if case.name == "shortest":
+        require(geo.length == model.MIN_LENGTH and min(desc.symbols) == model.MIN_SYMBOLS,
+                "shortest must sit at the shortest legal L and SYMBOLS")
+    if case.name == "dense":
+        require(cycles.worst_window(desc, beats) == cycles.WINDOW_WORDS,
+                "dense must reach exactly the words per row that RESERVE covers")
+        require(desc.cb_count == 16, "dense must fill every code-block slot of the descriptors")
 
 
 # ============================================================================
@@ -277,7 +319,8 @@ def write_case(directory, case):
 def write_bad_case(directory, case):
     desc = case.desc
     failures = model.check_descriptor(desc)
-    require(len(failures) == 1, f"{case.name} should fail exactly one check, fails {failures}")
+    require(sorted(failures) == sorted(case.failures),
+            f"{case.name} should fail {list(case.failures)}, fails {failures}")
     os.makedirs(directory, exist_ok=True)
     registers = model.encode_registers(desc)
     meta = [len(registers), 0, 0, desc.beats_per_cb, 0, desc.qm // 2 - 1, desc.ncb, 0]
@@ -287,7 +330,7 @@ def write_bad_case(directory, case):
     for name in ("beats.hex", "expect_lo.hex", "expect_hi.hex"):
         model.write_hex(os.path.join(directory, name), [], 8)
     return {"name": case.name, "desc": desc, "beats": 0, "covers": case.covers,
-            "failure": failures[0]}
+            "failure": ", ".join(failures)}
 
 
 def summary(case, beats, low, high):
@@ -339,7 +382,15 @@ def write_readme(path, rows):
             "Cases whose names start with bad\\_ hold an invalid descriptor and must "
             "end in the ERROR event alone. Their meta.hex gives zero beats, code "
             "blocks and slots, and their beats and expected files hold only the "
-            "header line. "
+            "header line.\n\n"
+            f"The descriptor checks ask for at least {model.MIN_SYMBOLS} symbols in every "
+            f"code block and Ncb - F of at least {model.MIN_LENGTH}, because within "
+            f"these limits one row completes at most {cycles.WINDOW_WORDS} words from "
+            f"the beats in flight after the almost-full flag, exactly what RESERVE "
+            f"covers. Every code block must therefore carry at least "
+            f"{model.MIN_SYMBOLS} Qm bits in each slot. The shortest case sits at both "
+            f"limits, dense reaches the {cycles.WINDOW_WORDS} words, and "
+            f"bad\\_symbols\\_limit and bad\\_length are one below them. "
             "The cases are listed below.\n\n")
         handle.write(rule + "\n" + line(header) + "\n" + rule + "\n")
         for cells in table:
@@ -361,14 +412,14 @@ def main(argv=None):
     for case in CASES:
         row = write_case(os.path.join(args.output, case.name), case)
         rows.append(row)
-        print(f"{case.name:12} {row['beats']:5} beats {row['llrs']:7} LLRs  "
+        print(f"{case.name:17} {row['beats']:5} beats {row['llrs']:7} LLRs  "
               f"demapper saturated {100 * row['saturated']:4.1f}%  "
               f"contributions up to {row['most_contributions']:3}  "
               f"inexact positions {row['inexact']:4}  open readout lanes {row['open_lanes']:4}")
     for case in BAD_CASES:
         row = write_bad_case(os.path.join(args.output, case.name), case)
         rows.append(row)
-        print(f"{case.name:12}     0 beats  fails {row['failure']}")
+        print(f"{case.name:17}     0 beats  fails {row['failure']}")
     write_readme(os.path.join(args.output, "README.rst"), rows)
     return 0
 
