@@ -52,7 +52,7 @@ module llrc_demap (
     // Input register
     // ========================================================================
     logic               in_clk;
-    logic signed [15:0] in_y     [2];
+    logic [1:0][15:0]   in_y;
     logic [11:0]        in_scale;
     logic [7:0]         in_scr;
 
@@ -84,13 +84,13 @@ module llrc_demap (
     assign level_8  = 17'd10056;
     assign level_12 = 17'd15084;
 
-    logic        part_clk;
-    logic [19:0] part_y     [2][3];
-    logic [17:0] part_unit  [3];
-    logic [11:0] part_scale;
-    logic        part_sign  [2];
-    logic        part_above [2][3];
-    logic [7:0]  part_scr;
+    logic                  part_clk;
+    logic [1:0][2:0][19:0] part_y;
+    logic [2:0][17:0]      part_unit;
+    logic [11:0]           part_scale;
+    logic [1:0]            part_sign;
+    logic [1:0][2:0]       part_above;
+    logic [7:0]            part_scr;
 
     llrc_clock_gate u_part_gate (
         .clk         (clk),
@@ -151,11 +151,11 @@ module llrc_demap (
         return '{negate_y, shift_unit, negate_unit, shift_extra, negate_extra};
     endfunction
 
-    logic        product_clk;
-    logic [26:0] product_y    [2];
-    logic [25:0] product_unit;
-    term_t       product_term [2][4];
-    logic [7:0]  product_scr;
+    logic                  product_clk;
+    logic [1:0][26:0]      product_y;
+    logic [25:0]           product_unit;
+    term_t [1:0][3:0]      product_term;
+    logic [7:0]            product_scr;
 
     llrc_clock_gate u_product_gate (
         .clk         (clk),
@@ -227,9 +227,9 @@ module llrc_demap (
     // ========================================================================
     // Metrics
     // ========================================================================
-    logic                metric_clk;
-    logic signed [W-1:0] metric [2][4];
-    logic [7:0]          metric_scr;
+    logic                   metric_clk;
+    logic [1:0][3:0][W-1:0] metric;
+    logic [7:0]             metric_scr;
 
     llrc_clock_gate u_metric_gate (
         .clk         (clk),
@@ -305,12 +305,10 @@ module llrc_demap (
     assign lane_used = {{2{qm_select[3]}}, {2{qm_select[3] | qm_select[2]}}, {2{!qm_select[0]}}, 2'b11};
 
     for (genvar j = 0; j < 8; j++) begin : g_llr
-        logic signed [W-1:0] value;
         logic signed [W-1:0] rounded;
         logic signed [5:0]   clamped;
 
-        assign value   = metric[j % 2][j / 2];
-        assign rounded = (value >>> 16) + $signed(W'(value[15]));
+        assign rounded = ($signed(metric[j % 2][j / 2]) >>> 16) + $signed(W'(metric[j % 2][j / 2][15]));
 
         always_comb begin
             if (rounded > 31) begin
