@@ -47,6 +47,7 @@ tile_PERIOD  := 941
 tile_SDC     := flow/sdc/llrc_tile.func.sdc
 tile_MODES   := func shift
 tile_GATE    ?= 0
+tile_THREADS := 8
 
 LEVELS       := tile
 
@@ -57,12 +58,12 @@ LEVELS       := tile
 define stage
 $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/$(3) flow/$(1)/$(4) flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_SDC) \
-	    --setting NUM_THREADS=$(NUM_THREADS)
+	    --setting THREADS=$($(1)_THREADS)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "[$(1)] $(2)"
-	@DESIGN=$$($(1)_DESIGN) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) NUM_THREADS=$(NUM_THREADS) \
+	@DESIGN=$$($(1)_DESIGN) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) NUM_THREADS=$($(1)_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/$(1)/$(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
@@ -137,7 +138,7 @@ $(BUILD)/tile/views.hash: $(BUILD)/tile/9_final.odb FORCE
 $(BUILD)/tile/views/llrc_tile_%.lib: $(BUILD)/tile/views.hash
 	@mkdir -p $(BUILD)/tile/views
 	@echo "[tile] views, $*"
-	@VIEW_CORNER=$* DESIGN=$(tile_DESIGN) BUILD_DIR=$(BUILD)/tile SDC_FILE=$(tile_SDC) NUM_THREADS=$(NUM_THREADS) \
+	@VIEW_CORNER=$* DESIGN=$(tile_DESIGN) BUILD_DIR=$(BUILD)/tile SDC_FILE=$(tile_SDC) NUM_THREADS=$(tile_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/tile/views.tcl > $(BUILD)/tile/logs/views_$*.log 2>&1 \
 	    || { tail -40 $(BUILD)/tile/logs/views_$*.log; exit 1; }
 
@@ -165,6 +166,7 @@ scan-check-tile: $(BUILD)/tile/9_final.odb
 # Top
 # ----------------------------------------------------------------------------
 include flow/top/top.mk
+include flow/checks.mk
 
 # Scan shift simulation of a final top, with the tile netlist under it
 scan-check-top_%: $(BUILD)/top_%/9_final.odb
@@ -184,10 +186,11 @@ top-power-sources-%: $(BUILD)/top_%/3_pdn.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off groups run on every landing, mutants included since the testbench
-# passes. CI_MUTANTS=0 leaves them out for a quick local run.
+# Sign-off groups run on every landing, with line and branch coverage, and
+# mutants since the testbench passes. CI_MUTANTS=0 leaves the mutants out for
+# a quick local run.
 SIGNOFF      ?= signoff
-CI_CHECKS    := lock,design,bench
+CI_CHECKS    := lock,design,bench,coverage
 CI_MUTANTS   ?= 1
 CI_THREADS   ?= 8
 comma        := ,
@@ -215,11 +218,12 @@ ci:
 # one fails, so that one run shows every miss.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS      ?= scan-check-tile scan-check-top_reva scan-check-top_revb \
-                   top-power-sources-reva top-power-sources-revb
+                   top-power-sources-reva top-power-sources-revb \
+                   check-targets flat-timing xcheck-netlists
 
 signoff:
-	$(MAKE) --no-print-directory tile-final tile-views NUM_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory top_reva-final top_revb-final NUM_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory top_reva-final top_revb-final
 	@failed=""; \
 	$(SIGNOFF) run signoff/llrc_tile.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/llrc_tile \
 	    || failed="$$failed llrc_tile"; \

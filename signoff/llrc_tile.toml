@@ -4,10 +4,14 @@
 include = "signoff/llrc_tile.limits.toml"
 design  = "designs/llrc_tile.json"
 
+# A build folder other than the default is named with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/tile/1_synth.v"
-odb   = "build/tile/9_final.odb"
-gds   = "build/tile/9_final.gds"
+synth = "$build/tile/1_synth.v"
+odb   = "$build/tile/9_final.odb"
+gds   = "$build/tile/9_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -7,14 +7,18 @@ design  = "design.json"
 
 # CI's early run names a folder without views, so that the tile is a black box.
 # Each revision's supply enters at its bumps, listed in its own power file.
+# A build folder other than the default is named with -D build=FOLDER, and
+# the tile's views and layout with -D tile_views=FOLDER -D tile_gds=FILE.
 [vars]
 variant    = "reva"
+build      = "build"
 tile_views = "build/tile/views"
+tile_gds   = "build/tile/9_final.gds"
 
 [files]
-synth = "build/top_$variant/1_synth.v"
-odb   = "build/top_$variant/9_final.odb"
-gds   = "build/top_$variant/9_final.gds"
+synth = "$build/top_$variant/1_synth.v"
+odb   = "$build/top_$variant/9_final.odb"
+gds   = "$build/top_$variant/9_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,7 +42,7 @@ model = ["rtl/common/fakeregfile_128x64.v"]
 [[macro]]
 name = "llrc_tile"
 lef  = "$tile_views/llrc_tile.lef"
-gds  = "build/tile/9_final.gds"
+gds  = "$tile_gds"
 lib  = { slow = "$tile_views/llrc_tile_slow.lib", typical = "$tile_views/llrc_tile_typical.lib", fast = "$tile_views/llrc_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------

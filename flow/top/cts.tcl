@@ -1,18 +1,32 @@
 # ============================================================================
-# cts.tcl : top clock trees and repair
+# cts.tcl : top clock trees, tile trunk and repair
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/clock.tcl
 
 stage_open 5_place.odb placement 0
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 # ----------------------------------------------------------------------------
-# Clock trees
+# Tiles off the tree
 # ----------------------------------------------------------------------------
-# The tiles' clock pins carry their own insertion delay in the timing views
-# (min and max clock tree path, about 200 to 320 ps at the slow corner), and
-# the tree builder starts each tile's branch that much earlier than the hub's
-# registers.
+# Built together, the tree builder balanced the hub's registers against the
+# tiles' internal insertion behind 14 delay buffers, so hub leaves came at
+# 650 to 790 ps and clock gates 240 ps ahead of their leaves (run R1). The
+# hub's tree is built alone instead, and the tiles get a trunk of their own.
+set tile_terms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "llrc_tile"} {
+        set term [$inst findITerm clk]
+        set clock_net [$term getNet]
+        $term disconnect
+        lappend tile_terms $term
+    }
+}
+
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size     20
@@ -27,18 +41,136 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Tile trunk
+# ----------------------------------------------------------------------------
+# A buffered H: the clock pin, one buffer over each half, one over each
+# column, then one beside each tile's clock pin. The south tile's buffer
+# stands in the channel above it. The tree builder refused this net on its
+# own (CTS-0065), so the trunk is placed here.
+proc trunk_buffer {name master x y input_net} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [clock_input_term $buffer] connect $input_net
+    [clock_output_term $buffer] connect $net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+set trunk_master BUFx16f_ASAP7_75t_L
+set port_box     [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set trunk_y      [expr {$tiles_top + 2.0}]
+set root_net     [trunk_buffer clktile_root $trunk_master [expr {double([$port_box xMin]) / $dbu}] \
+                      [expr {double([$port_box yMin]) / $dbu - 3.0}] $clock_net]
+set column_x {}
+foreach term $tile_terms {
+    set box [$term getBBox]
+    dict set column_x [expr {[string range [[$term getInst] getName] 7 end] % 4}] \
+        [expr {double([$box xMin]) / $dbu}]
+}
+foreach half {0 1} {
+    set west [dict get $column_x [expr {2 * $half}]]
+    set east [dict get $column_x [expr {2 * $half + 1}]]
+    set half_net [trunk_buffer clktile_half_$half $trunk_master [expr {($west + $east) / 2}] $trunk_y $root_net]
+    foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        set x [dict get $column_x $column]
+        set column_net [trunk_buffer clktile_column_$column $trunk_master $x $trunk_y $half_net]
+        foreach term $tile_terms {
+            set index [string range [[$term getInst] getName] 7 end]
+            if {$index % 4 != $column} {
+                continue
+            }
+            set pin_y [expr {double([[$term getBBox] yMin]) / $dbu}]
+            set y     [expr {$index < 4 ? $trunk_y : $pin_y + 2.0}]
+            $term connect [trunk_buffer clktile_pin_$index $clock_root_buffer [expr {$x + 2.0}] $y $column_net]
+        }
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Port budgets against the built tree
-# ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 stage_read_sdc
+
+# ----------------------------------------------------------------------------
+# Hub delay against the tiles
+# ----------------------------------------------------------------------------
+# A tile's registers see its pin's arrival plus the mean of the view's
+# clock tree paths. Buffers go in ahead of the hub's tree root until the
+# hub's mean leaf arrival reaches that, so the hub's clock gates move with
+# their leaves.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set hub_leaves {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend hub_leaves $pin
+    }
+}
+if {[llength $hub_leaves] < 1000} {
+    utl::error FLW 45 "only [llength $hub_leaves] hub registers found on clk"
+}
+set tile_pins [get_pins u_tile_*/clk]
+
+set handle [open $tile_views/llrc_tile_slow.lib]
+set text [read $handle]
+close $handle
+set paths [regexp -all -inline {timing_type : m(?:in|ax)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $text]
+if {[llength $paths] != 4} {
+    utl::error FLW 44 "the slow tile view gives no clock tree paths"
+}
+set tile_internal [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+
+set root_loads {}
+foreach term [$clock_net getITerms] {
+    if {[[$term getInst] getName] ne "clktile_root"} {
+        lappend root_loads $term
+    }
+}
+set delay_buffer BUFx12_ASAP7_75t_L
+set source_net   $clock_net
+for {set count 0} {$count < 16} {incr count} {
+    set target [expr {[mean_arrival $tile_pins] + $tile_internal}]
+    set hub    [mean_arrival $hub_leaves]
+    utl::report [format "Hub delay buffers %d: hub leaves %.1f ps, tile registers %.1f ps" $count $hub $target]
+    if {$hub >= $target - 12.0} {
+        break
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clkhub_delay_$count]
+    set net    [odb::dbNet_create $block clkhub_delay_net_$count]
+    $net setSigType CLOCK
+    [clock_input_term $buffer] connect $source_net
+    [clock_output_term $buffer] connect $net
+    foreach term $root_loads {
+        $term disconnect
+        $term connect $net
+    }
+    $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - round((5.0 + 1.5 * $count) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set source_net $net
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 foreach corner {slow fast} {
     report_clock_skew -scenes $corner > $report_dir/6_cts.skew_$corner.rpt
     report_clock_latency -scenes $corner > $report_dir/6_cts.latency_$corner.rpt
 }
+set handle [open $report_dir/6_cts.balance.txt w]
+puts $handle [format "tile pins %.1f ps, tile registers %.1f ps (view's mean tree path %.1f), hub leaves %.1f ps, slow corner" \
+                  [mean_arrival $tile_pins] [expr {[mean_arrival $tile_pins] + $tile_internal}] $tile_internal \
+                  [mean_arrival $hub_leaves]]
+close $handle
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair

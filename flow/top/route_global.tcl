@@ -24,16 +24,23 @@ global_route \
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
+# The incremental router stopped with GRT-0229 (an edge use of 65,535 on the
+# ceiling layer) after repair in run R1, so the repaired design is routed
+# again from the start instead.
 estimate_parasitics -global_routing
 stage_read_sdc
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Each hold buffer made the router update its dirty nets over the whole
+# grid, and hold repair ran for over an hour (run R2). Hold paths are short,
+# so placement parasitics serve, and the design is routed again below.
+estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -verbose
 kit_dont_use
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_grt.congestion_final.rpt
+global_route -congestion_report_file $report_dir/7_grt.congestion_final.rpt -verbose
 global_connect
 
 write_guides $build_dir/7_grt.guide

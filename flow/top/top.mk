@@ -19,6 +19,7 @@ top_PERIOD   := 941
 top_SDC      := flow/sdc/llrc_top.func.sdc
 top_MODES    := func shift
 top_VARIANTS := reva revb
+top_THREADS  := 4
 TILE_VIEWS   ?= $(BUILD)/tile/views
 TILE_GDS     ?= $(BUILD)/tile/9_final.gds
 
@@ -83,12 +84,12 @@ top-tile-estimate: $(TILE_ESTIMATE)/llrc_tile.lef
 define top_stage
 $(BUILD)/top_$(1)/$(2).hash: $(BUILD)/top_$(1)/$(3) $(TILE_VIEWS)/llrc_tile.lef $(6) FORCE
 	@$(STAMP) $$@ $(BUILD)/top_$(1)/$(3) flow/top/$(4) $$(top_FLOW) $$(top_VIEWS) $(6) \
-	    --setting NUM_THREADS=$(NUM_THREADS) --setting VARIANT=$(1) --setting TILE_VIEWS=$(TILE_VIEWS)
+	    --setting THREADS=$(top_THREADS) --setting VARIANT=$(1) --setting TILE_VIEWS=$(TILE_VIEWS)
 
 $(BUILD)/top_$(1)/$(2).odb: $(BUILD)/top_$(1)/$(2).hash
 	@mkdir -p $(BUILD)/top_$(1)/logs
 	@echo "[top_$(1)] $(2)"
-	@DESIGN=$(top_DESIGN) BUILD_DIR=$(BUILD)/top_$(1) SDC_FILE=$(top_SDC) NUM_THREADS=$(NUM_THREADS) \
+	@DESIGN=$(top_DESIGN) BUILD_DIR=$(BUILD)/top_$(1) SDC_FILE=$(top_SDC) NUM_THREADS=$(top_THREADS) \
 	    VARIANT=$(1) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/$(4) > $(BUILD)/top_$(1)/logs/$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/top_$(1)/logs/$(2).log; exit 1; }

@@ -69,7 +69,7 @@ module llrc_xcheck_tb;
     // ========================================================================
     // Reset, then watch the control outputs
     // ========================================================================
-    // Both resets are held for 40 core cycles; the core reset is stretched
+    // Both resets are held for 40 core cycles. The core reset is stretched
     // by eight cycles inside, so checking starts 40 cycles after release.
     logic [6:0] control;
     int         unknown_count = 0;
