@@ -11,8 +11,6 @@ kit_set_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 detailed_route \
     -output_drc          $report_dir/8_route.drc.rpt \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer   $max_signal_layer \
     -droute_end_iter     64 \
     -verbose             1
 
