@@ -639,8 +639,14 @@ against the placed databases.
 
 .. important::
 
-   The tile outline is fixed at RTL freeze and is not yet declared. Until then
-   the tile sizes in this section are estimates.
+   The tile RTL is frozen at commit cdd25cf. Its scan netlist holds 2,967.7 um2
+   of standard cells (run T5), which gives a tile outline of 142.992 x 64 um
+   at 52.95% utilization of the final estimate, and top outlines of
+   613.968 x 225 um (revision A) and 613.968 x 207 um (revision B). The routed
+   tile of run T5 reaches 52.56% after global route. The hub RTL is not
+   frozen, because the top's tile-to-hub paths do not yet meet the period
+   (run R2). Later tile RTL changes need a reason from a report, a review
+   or a failing test.
 
 7.1 Tile
 --------

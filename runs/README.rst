@@ -30,6 +30,18 @@ P4   92a1bd4  top A  5_place          -8.7      -9.2      3.3        \-        \
 P4   92a1bd4  top A  5_trial_grt      -193.7    -20,339   \-         560       \-   \-
 P4   92a1bd4  top B  5_place          1.0       0.0       2.9        \-        \-   \-
 P4   92a1bd4  top B  5_trial_grt      -211.2    -20,697   \-         448       \-   \-
+R1   c495597  top A  6_cts            -85.0     \-        \-         \-        \-   \-     ``top-r1-first-clock-tree.rst``
+R1   c495597  top A  7_grt            -96.7     -2,100    \-         0         \-   \-
+R2   93991c1  top A  5_place          -9.7      -9.7      -2.1       \-        \-   \-     ``top-r2-route.rst``
+R2   93991c1  top A  6_cts            -32.8     -199      6.2        \-        \-   6,511
+R2   93991c1  top A  7_grt            -186.9    -11,108   -12.6      0         \-   \-
+R2   93991c1  top B  5_place          -0.3      -0.3      -1.6       \-        \-   \-
+R2   93991c1  top B  6_cts            -67.2     -401      8.5        \-        \-   6,538
+R2   93991c1  top B  7_grt            -176.9    -16,084   -41.5      0         \-   6,895
+T4   c495597  tile   7_grt            -11.7     -37.9     8.0        0         \-   3,560  ``tile-t4-signoff.rst``
+T4   c495597  tile   sign-off         +10.7     0         +4.0       \-        0    3,512
+T5   cdd25cf  tile   6_cts            +0.4      0.0       8.5        \-        \-   \-
+T5   cdd25cf  tile   sign-off         +3.3      0         +4.3       \-        0    3,519
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -50,6 +62,10 @@ M2    1edc640      ``make ci`` (top, lock, design, bench, mutants)        26 of 
 M3    1edc640      ``make ci`` (tile, lock, design, bench, mutants)       24 of 30 caught (26 needed), control passes
 C1    1edc640      ``.ci/run`` from a clean clone, eight threads          CI PASS in 14 min 9 s
 S2    T2 netlist   ``scripts/scan_shift.py`` on the final tile netlist    SCAN PASS, 2 chains of 2,045 flops, 48 s
+B2    0e6032d      ``--only lock,design,bench``, both levels              both pass, 57 s (top) and 56 s (tile)
+M4    0e6032d      ``signoff run signoff/llrc_top.toml --only mutants``   26 of 30 caught, 18 of 20 in control
+M5    dd37b3c      ``signoff run signoff/llrc_tile.toml --only mutants``  23 of 30 caught (26 needed), 17 of 20 in control
+K1    T5 tile      tile's targets, flat timing, reset and scan checks     all pass, flat setup +3.3 ps and hold +4.3 ps
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

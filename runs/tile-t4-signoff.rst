@@ -1,6 +1,6 @@
-==================================================
-T4 Tile, straps over the macros and the RTL compare
-==================================================
+==========================================================
+T4 and T5 Tile, straps over the macros and the RTL compare
+==========================================================
 
 Run T4 rebuilt the tile from a clean build folder with ``make tile-final
 tile-views`` at eight threads, on the tile RTL of commit c495597 with the
@@ -48,3 +48,25 @@ readers name the same bits alike. On a synthesized and floorplanned copy the
 ``rtl`` check then proved 4,150 of 4,154 registers, with four bit-19 points of
 ``part_y`` left to 64 random runs, which found no difference. The change
 moves the mutant draw. Run T5 rebuilds the tile on this RTL.
+
+Run T5
+======
+
+Run T5 rebuilt the tile with ``make tile-final tile-views BUILD=build/t5`` on
+the RTL of commit cdd25cf. Detailed routing again ended with no violation,
+and ``signoff run signoff/llrc_tile.toml -D build=build/t5 -j 8`` passed 24
+checks, the RTL compare among them (it fails only on its stale pending row),
+with setup +3.3 ps at the slow corner, hold +4.3 ps at the fast corner,
+0.44% of static drop and 38.5 mW. It failed the slew limit at eight pins,
+which the extracted parasitics take past the limit that the flow's repair
+met on its estimates:
+
+.. code-block:: text
+
+   fail slew/func/SS: 8 pins over; worst u_fifo/g_entry[16].value[28]_reg/SI 0.3356 ns (at most 0.32),
+        u_demap/place3669/A 0.331 ns (at most 0.32)
+
+The mutants caught 23 of 30, one fewer than before, since the new draw holds
+a mutant on bit 14 of the filler start, which no legal K reaches. The
+project's own checks on T5 (``check-targets-tile``, ``flat-timing-tile``,
+``xcheck-netlist-tile`` and ``scan-check-tile``) all pass.

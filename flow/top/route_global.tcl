@@ -32,10 +32,10 @@ stage_read_sdc
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Each hold buffer made the router update its dirty nets over the whole
-# grid, and hold repair ran for over an hour (run R2). Hold paths are short,
-# so placement parasitics serve, and the design is routed again below.
-estimate_parasitics -placement
+# Each hold buffer makes the router update its dirty nets over the whole
+# grid, so this takes about two hours a revision (run R2). Hold repair on
+# placement parasitics took an hour but left -50 ps of hold and 86 ps more
+# setup miss after the route, so it stays on the routed parasitics.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -verbose
 kit_dont_use
