@@ -66,6 +66,7 @@ B2    0e6032d      ``--only lock,design,bench``, both levels              both p
 M4    0e6032d      ``signoff run signoff/llrc_top.toml --only mutants``   26 of 30 caught, 18 of 20 in control
 M5    dd37b3c      ``signoff run signoff/llrc_tile.toml --only mutants``  23 of 30 caught (26 needed), 17 of 20 in control
 K1    T5 tile      tile's targets, flat timing, reset and scan checks     all pass, flat setup +3.3 ps and hold +4.3 ps
+C2    72a26f0      ``.ci/run`` from a clean clone, eight threads          CI PASS in 14 min, coverage included
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
