@@ -47,7 +47,7 @@ tile_PERIOD  := 941
 tile_SDC     := flow/sdc/llrc_tile.func.sdc
 tile_MODES   := func shift
 tile_GATE    ?= 0
-tile_THREADS := 8
+tile_THREADS := 6
 
 LEVELS       := tile
 

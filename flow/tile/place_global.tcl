@@ -55,7 +55,7 @@ scan_stitch 2 $row_height $port_buffer
 # Electrical repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
 global_connect
 

@@ -56,5 +56,10 @@ set min_clock_layer    M4
 # ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
-set setup_margin       0
-set hold_margin        10
+# Run T5 met setup by 3 ps and hold by 4 ps at sign-off, and its extraction
+# read slews up to 5% above the flow's limit on 8 pins, so the tile is
+# repaired with margin on all three.
+set setup_margin       10
+set hold_margin        15
+set slew_margin        10
+set cap_margin         10

@@ -17,7 +17,12 @@ set router_ceiling_layer M8
 set_routing_layers -signal $min_signal_layer-$router_ceiling_layer -clock $min_clock_layer-$router_ceiling_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 set_global_routing_layer_adjustment $router_ceiling_layer 1.0
+
+# The nets between the tiles and the hub run up to 600 um. Routed by
+# resistance, R2's tree gave -39 ps before repair, against -316 ps routed
+# plainly, for 3% less wire.
 global_route \
+    -resistance_aware \
     -congestion_report_file $report_dir/7_grt.congestion.rpt \
     -verbose
 
@@ -32,15 +37,15 @@ stage_read_sdc
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Each hold buffer makes the router update its dirty nets over the whole
-# grid, so this takes about two hours a revision (run R2). Hold repair on
-# placement parasitics took an hour but left -50 ps of hold and 86 ps more
-# setup miss after the route, so it stays on the routed parasitics.
+# Every repair move updates the router's dirty nets. After a plain route,
+# repair took about two hours a revision (run R2). Hold repair on placement
+# parasitics left -50 ps of hold and 86 ps more setup miss after the route,
+# so it stays on the routed parasitics.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -verbose
 kit_dont_use
 detailed_placement
-global_route -congestion_report_file $report_dir/7_grt.congestion_final.rpt -verbose
+global_route -resistance_aware -congestion_report_file $report_dir/7_grt.congestion_final.rpt -verbose
 global_connect
 
 write_guides $build_dir/7_grt.guide

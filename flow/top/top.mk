@@ -19,7 +19,7 @@ top_PERIOD   := 941
 top_SDC      := flow/sdc/llrc_top.func.sdc
 top_MODES    := func shift
 top_VARIANTS := reva revb
-top_THREADS  := 4
+top_THREADS  := 8
 TILE_VIEWS   ?= $(BUILD)/tile/views
 TILE_GDS     ?= $(BUILD)/tile/9_final.gds
 
