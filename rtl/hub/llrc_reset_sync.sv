@@ -48,15 +48,23 @@ module llrc_reset_sync (
     assign port_enable = release_next;
 
     always_ff @(posedge clk) begin
-        core_rst_n     <= release_next;
-        datapath_rst_n <= release_next && !block_reset;
+        core_rst_n <= release_next;
     end
 
     // ------------------------------------------------------------------------
-    // Tile copies
+    // Datapath and tile copies
     // ------------------------------------------------------------------------
+    // The hub's datapath reset and the eight tile resets are equal registers.
+    // They are kept apart, because merged copies would drive every tile's
+    // reset from one flop across the die.
+    (* keep *)
     always_ff @(posedge clk) begin
-        for (int t = 0; t < 8; t++) begin
+        datapath_rst_n <= release_next && !block_reset;
+    end
+
+    for (genvar t = 0; t < 8; t++) begin : g_tile
+        (* keep *)
+        always_ff @(posedge clk) begin
             tile_rst_n[t] <= release_next && !block_reset;
         end
     end
