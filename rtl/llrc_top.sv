@@ -136,7 +136,6 @@ module llrc_top (
     logic [7:0]   rv_order;
     logic [30:0]  c_init;
     logic [271:0] symbols;
-    logic         clear_pulse;
     logic         setup_start;
     logic         setup_done;
     logic         warm_done;
@@ -147,6 +146,11 @@ module llrc_top (
     logic         feeder_idle;
     logic         length_error;
     logic         bad_request;
+    logic [15:0]  tile_qm;
+    logic [111:0] tile_filler;
+    logic [119:0] tile_filler_start;
+    logic [119:0] tile_length;
+    logic [7:0]   tile_clear;
 
     llrc_block_ctrl u_block_ctrl (
         .clk                 (clk),
@@ -182,7 +186,11 @@ module llrc_top (
         .rv_order            (rv_order),
         .c_init              (c_init),
         .symbols             (symbols),
-        .clear_pulse         (clear_pulse),
+        .tile_qm             (tile_qm),
+        .tile_filler         (tile_filler),
+        .tile_filler_start   (tile_filler_start),
+        .tile_length         (tile_length),
+        .tile_clear          (tile_clear),
         .setup_start         (setup_start),
         .setup_done          (setup_done),
         .warm_done           (warm_done),
@@ -203,7 +211,7 @@ module llrc_top (
     logic         desc_pop;
     logic         desc_flush;
     logic [119:0] head_starts;
-    logic [8:0]   head_base;
+    logic [71:0]  head_base;
 
     llrc_segment u_segment (
         .clk                (clk),
@@ -304,12 +312,12 @@ module llrc_top (
     logic [383:0] dm_llr;
     logic [7:0]   st_valid;
     logic [383:0] st_llr;
-    logic [7:0]   st_lane;
-    logic [7:0]   st_mask;
-    logic         st_first;
-    logic         st_last;
+    logic [63:0]  st_lane;
+    logic [63:0]  st_mask;
+    logic [7:0]   st_first;
+    logic [7:0]   st_last;
     logic [119:0] st_start;
-    logic [8:0]   st_base;
+    logic [71:0]  st_base;
     logic         segment_end;
     logic         segment_ends_slot;
 
@@ -388,8 +396,8 @@ module llrc_top (
     // ========================================================================
     // Feeder
     // ========================================================================
-    logic         rd_valid;
-    logic [8:0]   rd_addr;
+    logic [7:0]   rd_valid;
+    logic [71:0]  rd_addr;
     logic [383:0] rd_data;
 
     llrc_feeder u_feeder (
@@ -431,12 +439,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[1:0]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[0 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[0 +: 15]),
+        .cfg_fstart (tile_filler_start[0 +: 15]),
+        .cfg_fcount (tile_filler[0 +: 14]),
+        .cfg_clear  (tile_clear[0]),
         .re_valid   (re_valid[0]),
         .re_data    (re_data[0 +: 44]),
         .re_scr     (re_scr[0 +: 8]),
@@ -444,12 +452,12 @@ module llrc_top (
         .dm_llr     (dm_llr[0 +: 48]),
         .st_valid   (st_valid[0]),
         .st_llr     (st_llr[0 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[0 +: 8]),
+        .st_mask    (st_mask[0 +: 8]),
+        .st_first   (st_first[0]),
+        .st_last    (st_last[0]),
         .st_start   (st_start[0 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[0 +: 9]),
         .rq_valid   (rq_valid[0 +: 3]),
         .rq_tile    (rq_tile[0 +: 9]),
         .rq_end     (rq_end[0 +: 3]),
@@ -462,8 +470,8 @@ module llrc_top (
         .bk_data    (bk_data[0 +: 48]),
         .bk_mask    (bk_mask[0 +: 8]),
         .bk_addr    (bk_addr[0 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[0]),
+        .rd_addr    (rd_addr[0 +: 9]),
         .rd_data    (rd_data[0 +: 48])
     );
 
@@ -474,12 +482,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[3:2]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[2 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[15 +: 15]),
+        .cfg_fstart (tile_filler_start[15 +: 15]),
+        .cfg_fcount (tile_filler[14 +: 14]),
+        .cfg_clear  (tile_clear[1]),
         .re_valid   (re_valid[1]),
         .re_data    (re_data[44 +: 44]),
         .re_scr     (re_scr[8 +: 8]),
@@ -487,12 +495,12 @@ module llrc_top (
         .dm_llr     (dm_llr[48 +: 48]),
         .st_valid   (st_valid[1]),
         .st_llr     (st_llr[48 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[8 +: 8]),
+        .st_mask    (st_mask[8 +: 8]),
+        .st_first   (st_first[1]),
+        .st_last    (st_last[1]),
         .st_start   (st_start[15 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[9 +: 9]),
         .rq_valid   (rq_valid[3 +: 3]),
         .rq_tile    (rq_tile[9 +: 9]),
         .rq_end     (rq_end[3 +: 3]),
@@ -505,8 +513,8 @@ module llrc_top (
         .bk_data    (bk_data[48 +: 48]),
         .bk_mask    (bk_mask[8 +: 8]),
         .bk_addr    (bk_addr[9 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[1]),
+        .rd_addr    (rd_addr[9 +: 9]),
         .rd_data    (rd_data[48 +: 48])
     );
 
@@ -517,12 +525,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[5:4]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[4 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[30 +: 15]),
+        .cfg_fstart (tile_filler_start[30 +: 15]),
+        .cfg_fcount (tile_filler[28 +: 14]),
+        .cfg_clear  (tile_clear[2]),
         .re_valid   (re_valid[2]),
         .re_data    (re_data[88 +: 44]),
         .re_scr     (re_scr[16 +: 8]),
@@ -530,12 +538,12 @@ module llrc_top (
         .dm_llr     (dm_llr[96 +: 48]),
         .st_valid   (st_valid[2]),
         .st_llr     (st_llr[96 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[16 +: 8]),
+        .st_mask    (st_mask[16 +: 8]),
+        .st_first   (st_first[2]),
+        .st_last    (st_last[2]),
         .st_start   (st_start[30 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[18 +: 9]),
         .rq_valid   (rq_valid[6 +: 3]),
         .rq_tile    (rq_tile[18 +: 9]),
         .rq_end     (rq_end[6 +: 3]),
@@ -548,8 +556,8 @@ module llrc_top (
         .bk_data    (bk_data[96 +: 48]),
         .bk_mask    (bk_mask[16 +: 8]),
         .bk_addr    (bk_addr[18 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[2]),
+        .rd_addr    (rd_addr[18 +: 9]),
         .rd_data    (rd_data[96 +: 48])
     );
 
@@ -560,12 +568,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[7:6]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[6 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[45 +: 15]),
+        .cfg_fstart (tile_filler_start[45 +: 15]),
+        .cfg_fcount (tile_filler[42 +: 14]),
+        .cfg_clear  (tile_clear[3]),
         .re_valid   (re_valid[3]),
         .re_data    (re_data[132 +: 44]),
         .re_scr     (re_scr[24 +: 8]),
@@ -573,12 +581,12 @@ module llrc_top (
         .dm_llr     (dm_llr[144 +: 48]),
         .st_valid   (st_valid[3]),
         .st_llr     (st_llr[144 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[24 +: 8]),
+        .st_mask    (st_mask[24 +: 8]),
+        .st_first   (st_first[3]),
+        .st_last    (st_last[3]),
         .st_start   (st_start[45 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[27 +: 9]),
         .rq_valid   (rq_valid[9 +: 3]),
         .rq_tile    (rq_tile[27 +: 9]),
         .rq_end     (rq_end[9 +: 3]),
@@ -591,8 +599,8 @@ module llrc_top (
         .bk_data    (bk_data[144 +: 48]),
         .bk_mask    (bk_mask[24 +: 8]),
         .bk_addr    (bk_addr[27 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[3]),
+        .rd_addr    (rd_addr[27 +: 9]),
         .rd_data    (rd_data[144 +: 48])
     );
 
@@ -603,12 +611,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[9:8]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[8 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[60 +: 15]),
+        .cfg_fstart (tile_filler_start[60 +: 15]),
+        .cfg_fcount (tile_filler[56 +: 14]),
+        .cfg_clear  (tile_clear[4]),
         .re_valid   (re_valid[4]),
         .re_data    (re_data[176 +: 44]),
         .re_scr     (re_scr[32 +: 8]),
@@ -616,12 +624,12 @@ module llrc_top (
         .dm_llr     (dm_llr[192 +: 48]),
         .st_valid   (st_valid[4]),
         .st_llr     (st_llr[192 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[32 +: 8]),
+        .st_mask    (st_mask[32 +: 8]),
+        .st_first   (st_first[4]),
+        .st_last    (st_last[4]),
         .st_start   (st_start[60 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[36 +: 9]),
         .rq_valid   (rq_valid[12 +: 3]),
         .rq_tile    (rq_tile[36 +: 9]),
         .rq_end     (rq_end[12 +: 3]),
@@ -634,8 +642,8 @@ module llrc_top (
         .bk_data    (bk_data[192 +: 48]),
         .bk_mask    (bk_mask[32 +: 8]),
         .bk_addr    (bk_addr[36 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[4]),
+        .rd_addr    (rd_addr[36 +: 9]),
         .rd_data    (rd_data[192 +: 48])
     );
 
@@ -646,12 +654,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[11:10]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[10 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[75 +: 15]),
+        .cfg_fstart (tile_filler_start[75 +: 15]),
+        .cfg_fcount (tile_filler[70 +: 14]),
+        .cfg_clear  (tile_clear[5]),
         .re_valid   (re_valid[5]),
         .re_data    (re_data[220 +: 44]),
         .re_scr     (re_scr[40 +: 8]),
@@ -659,12 +667,12 @@ module llrc_top (
         .dm_llr     (dm_llr[240 +: 48]),
         .st_valid   (st_valid[5]),
         .st_llr     (st_llr[240 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[40 +: 8]),
+        .st_mask    (st_mask[40 +: 8]),
+        .st_first   (st_first[5]),
+        .st_last    (st_last[5]),
         .st_start   (st_start[75 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[45 +: 9]),
         .rq_valid   (rq_valid[15 +: 3]),
         .rq_tile    (rq_tile[45 +: 9]),
         .rq_end     (rq_end[15 +: 3]),
@@ -677,8 +685,8 @@ module llrc_top (
         .bk_data    (bk_data[240 +: 48]),
         .bk_mask    (bk_mask[40 +: 8]),
         .bk_addr    (bk_addr[45 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[5]),
+        .rd_addr    (rd_addr[45 +: 9]),
         .rd_data    (rd_data[240 +: 48])
     );
 
@@ -689,12 +697,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[13:12]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[12 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[90 +: 15]),
+        .cfg_fstart (tile_filler_start[90 +: 15]),
+        .cfg_fcount (tile_filler[84 +: 14]),
+        .cfg_clear  (tile_clear[6]),
         .re_valid   (re_valid[6]),
         .re_data    (re_data[264 +: 44]),
         .re_scr     (re_scr[48 +: 8]),
@@ -702,12 +710,12 @@ module llrc_top (
         .dm_llr     (dm_llr[288 +: 48]),
         .st_valid   (st_valid[6]),
         .st_llr     (st_llr[288 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[48 +: 8]),
+        .st_mask    (st_mask[48 +: 8]),
+        .st_first   (st_first[6]),
+        .st_last    (st_last[6]),
         .st_start   (st_start[90 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[54 +: 9]),
         .rq_valid   (rq_valid[18 +: 3]),
         .rq_tile    (rq_tile[54 +: 9]),
         .rq_end     (rq_end[18 +: 3]),
@@ -720,8 +728,8 @@ module llrc_top (
         .bk_data    (bk_data[288 +: 48]),
         .bk_mask    (bk_mask[48 +: 8]),
         .bk_addr    (bk_addr[54 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[6]),
+        .rd_addr    (rd_addr[54 +: 9]),
         .rd_data    (rd_data[288 +: 48])
     );
 
@@ -732,12 +740,12 @@ module llrc_top (
         .test_mode  (test_mode),
         .scan_in    (scan_in[15:14]),
         .scan_out   (),
-        .cfg_qm     (qm_code),
+        .cfg_qm     (tile_qm[14 +: 2]),
         .cfg_ncb    (ncb),
-        .cfg_len    (length),
-        .cfg_fstart (filler_start),
-        .cfg_fcount (filler),
-        .cfg_clear  (clear_pulse),
+        .cfg_len    (tile_length[105 +: 15]),
+        .cfg_fstart (tile_filler_start[105 +: 15]),
+        .cfg_fcount (tile_filler[98 +: 14]),
+        .cfg_clear  (tile_clear[7]),
         .re_valid   (re_valid[7]),
         .re_data    (re_data[308 +: 44]),
         .re_scr     (re_scr[56 +: 8]),
@@ -745,12 +753,12 @@ module llrc_top (
         .dm_llr     (dm_llr[336 +: 48]),
         .st_valid   (st_valid[7]),
         .st_llr     (st_llr[336 +: 48]),
-        .st_lane    (st_lane),
-        .st_mask    (st_mask),
-        .st_first   (st_first),
-        .st_last    (st_last),
+        .st_lane    (st_lane[56 +: 8]),
+        .st_mask    (st_mask[56 +: 8]),
+        .st_first   (st_first[7]),
+        .st_last    (st_last[7]),
         .st_start   (st_start[105 +: 15]),
-        .st_base    (st_base),
+        .st_base    (st_base[63 +: 9]),
         .rq_valid   (rq_valid[21 +: 3]),
         .rq_tile    (rq_tile[63 +: 9]),
         .rq_end     (rq_end[21 +: 3]),
@@ -763,8 +771,8 @@ module llrc_top (
         .bk_data    (bk_data[336 +: 48]),
         .bk_mask    (bk_mask[56 +: 8]),
         .bk_addr    (bk_addr[63 +: 9]),
-        .rd_valid   (rd_valid),
-        .rd_addr    (rd_addr),
+        .rd_valid   (rd_valid[7]),
+        .rd_addr    (rd_addr[63 +: 9]),
         .rd_data    (rd_data[336 +: 48])
     );
 

@@ -42,8 +42,14 @@ module llrc_block_ctrl (
     output logic [30:0]    c_init,
     output logic [271:0]   symbols,
 
+    // Tile copies of the descriptor and the clear pulse
+    output logic [15:0]    tile_qm,
+    output logic [111:0]   tile_filler,
+    output logic [119:0]   tile_filler_start,
+    output logic [119:0]   tile_length,
+    output logic [7:0]     tile_clear,
+
     // Block sequence
-    output logic           clear_pulse,
     output logic           setup_start,
     input  logic           setup_done,
     input  logic           warm_done,
@@ -105,13 +111,11 @@ module llrc_block_ctrl (
             start_armed   <= 1'b0;
             start_ack     <= 1'b0;
             release_ack   <= 1'b0;
-            clear_pulse   <= 1'b0;
             setup_start   <= 1'b0;
             block_reset   <= 1'b0;
             clear_count   <= 8'd0;
             release_count <= 4'd0;
         end else begin
-            clear_pulse <= 1'b0;
             setup_start <= 1'b0;
 
             if (!start_seen) begin
@@ -133,7 +137,6 @@ module llrc_block_ctrl (
                 end
                 COPY: begin
                     state       <= CLEAR;
-                    clear_pulse <= 1'b1;
                     setup_start <= 1'b1;
                     clear_count <= 8'd0;
                 end
@@ -225,35 +228,83 @@ module llrc_block_ctrl (
     );
 
     always_ff @(posedge copy_clk) begin
-        qm_code            <= mode_word[1:0];
         base_graph         <= mode_word[4];
         cb_last_index      <= mode_word[11:8];
         slots_last         <= mode_word[18:16];
         transmissions_last <= mode_word[26:24];
         zc                 <= lift_word[8:0];
         ncb                <= lift_word[30:16];
-        filler             <= filler_word;
         rv_order           <= rv_word;
         c_init             <= scramble_word;
         symbols            <= symbols_word;
     end
 
+    // The fields that the tiles also take have equal copies below
+    (* keep *)
+    always_ff @(posedge copy_clk) begin
+        qm_code <= mode_word[1:0];
+        filler  <= filler_word;
+    end
+
     // ------------------------------------------------------------------------
     // Derived geometry
     // ------------------------------------------------------------------------
+    logic        derive_clk;
     logic [14:0] systematic_end;
+    logic [14:0] start_of_filler;
+    logic [14:0] non_filler_length;
     logic [5:0]  slot_total;
 
-    assign systematic_end = base_graph ? (15'(zc) << 3) : ((15'(zc) << 4) + (15'(zc) << 2));
-    assign slot_total     = 6'(({3'd0, slots_last} + 6'd1) * ({3'd0, transmissions_last} + 6'd1));
+    assign systematic_end    = base_graph ? (15'(zc) << 3) : ((15'(zc) << 4) + (15'(zc) << 2));
+    assign start_of_filler   = systematic_end - 15'(filler);
+    assign non_filler_length = ncb - 15'(filler);
+    assign slot_total        = 6'(({3'd0, slots_last} + 6'd1) * ({3'd0, transmissions_last} + 6'd1));
 
-    always_ff @(posedge clk) begin
-        if (state == COPY) begin
-            filler_end      <= systematic_end;
-            filler_start    <= systematic_end - 15'(filler);
-            length          <= ncb - 15'(filler);
-            cb_words        <= 10'((16'(ncb) + 16'd63) >> 6);
-            slot_last_index <= slot_total - 6'd1;
+    llrc_clock_gate u_derive_gate (
+        .clk         (clk),
+        .enable      (state == COPY),
+        .test_enable (scan_en),
+        .clk_gated   (derive_clk)
+    );
+
+    always_ff @(posedge derive_clk) begin
+        filler_end      <= systematic_end;
+        cb_words        <= 10'((16'(ncb) + 16'd63) >> 6);
+        slot_last_index <= slot_total - 6'd1;
+    end
+
+    (* keep *)
+    always_ff @(posedge derive_clk) begin
+        filler_start <= start_of_filler;
+        length       <= non_filler_length;
+    end
+
+    // ------------------------------------------------------------------------
+    // Tile copies
+    // ------------------------------------------------------------------------
+    // Each tile takes the descriptor fields and the clear pulse from
+    // registers of its own, loaded like the hub's, so that they can be placed
+    // by the tile. Synthesis must not merge the equal copies.
+    for (genvar t = 0; t < 8; t++) begin : g_tile
+        (* keep *)
+        always_ff @(posedge copy_clk) begin
+            tile_qm[2*t +: 2]       <= mode_word[1:0];
+            tile_filler[14*t +: 14] <= filler_word;
+        end
+
+        (* keep *)
+        always_ff @(posedge derive_clk) begin
+            tile_filler_start[15*t +: 15] <= start_of_filler;
+            tile_length[15*t +: 15]       <= non_filler_length;
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                tile_clear[t] <= 1'b0;
+            end else begin
+                tile_clear[t] <= (state == COPY);
+            end
         end
     end
 

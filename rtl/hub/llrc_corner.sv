@@ -21,18 +21,18 @@ module llrc_corner (
 
     // Row starts
     input  logic [119:0]   head_starts,
-    input  logic [8:0]     head_base,
+    input  logic [71:0]    head_base,
     output logic           desc_pop,
 
     // Row engines, LLR from lane k of row j at st_llr[48j + 6k +: 6]
     output logic [7:0]     st_valid,
     output logic [383:0]   st_llr,
-    output logic [7:0]     st_lane,
-    output logic [7:0]     st_mask,
-    output logic           st_first,
-    output logic           st_last,
+    output logic [63:0]    st_lane,
+    output logic [63:0]    st_mask,
+    output logic [7:0]     st_first,
+    output logic [7:0]     st_last,
     output logic [119:0]   st_start,
-    output logic [8:0]     st_base,
+    output logic [71:0]    st_base,
 
     // Finished segments
     output logic           segment_end,
@@ -145,6 +145,7 @@ module llrc_corner (
             st_llr[48*j +: 48] <= row_llr;
         end
 
+        (* keep *)
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 st_valid[j] <= 1'b0;
@@ -156,31 +157,40 @@ module llrc_corner (
     end
 
     // ------------------------------------------------------------------------
-    // Shared row fields
+    // Row fields, one copy per tile
     // ------------------------------------------------------------------------
-    logic st_beat;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            st_beat  <= 1'b0;
-            st_lane  <= 8'd0;
-            st_mask  <= 8'd0;
-            st_first <= 1'b0;
-            st_last  <= 1'b0;
-        end else begin
-            st_beat  <= beat_valid;
-            st_lane  <= delay_lanes[DELAY-1];
-            st_mask  <= delay_mask[DELAY-1];
-            st_first <= beat_valid && beat_first;
-            st_last  <= beat_valid && delay_last[DELAY-1];
+    // The fields are equal in every row. Each tile gets registers of its own,
+    // which synthesis must not merge, so that they can be placed by the tile.
+    for (genvar j = 0; j < 8; j++) begin : g_fields
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                st_lane[8*j +: 8] <= 8'd0;
+                st_mask[8*j +: 8] <= 8'd0;
+                st_first[j]       <= 1'b0;
+                st_last[j]        <= 1'b0;
+            end else begin
+                st_lane[8*j +: 8] <= delay_lanes[DELAY-1];
+                st_mask[8*j +: 8] <= delay_mask[DELAY-1];
+                st_first[j]       <= beat_valid && beat_first;
+                st_last[j]        <= beat_valid && delay_last[DELAY-1];
+            end
         end
     end
 
-    // The row starts come straight from the head of the descriptor queue,
-    // which holds still until the segment's first beat has been taken.
+    // The first beat of a segment pops its row starts. The queue's head holds
+    // still until then.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            desc_pop <= 1'b0;
+        end else begin
+            desc_pop <= beat_valid && beat_first;
+        end
+    end
+
     assign st_start = head_starts;
     assign st_base  = head_base;
-    assign desc_pop = st_beat && st_first;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

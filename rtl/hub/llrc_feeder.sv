@@ -34,9 +34,9 @@ module llrc_feeder (
     output logic           grant_open,
     input  logic           recent_grant,
 
-    // Tile read ports, word of tile t at rd_data[48t +: 48]
-    output logic           rd_valid,
-    output logic [8:0]     rd_addr,
+    // Tile read ports, one copy per tile, word of tile t at rd_data[48t +: 48]
+    output logic [7:0]     rd_valid,
+    output logic [71:0]    rd_addr,
     input  logic [383:0]   rd_data
 );
 
@@ -191,17 +191,30 @@ module llrc_feeder (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Read address, one copy per tile
+    // ------------------------------------------------------------------------
+    // Synthesis must not merge the equal copies, so that each can be placed by
+    // its tile. The hub's own copy holds the address between reads.
+    logic [8:0] read_address;
+    logic [8:0] read_address_next;
+
+    assign read_address_next = issue_read ? group_address : read_address;
+
+    (* keep *)
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            rd_valid <= 1'b0;
-        end else begin
-            rd_valid <= issue_read;
-        end
+        read_address <= read_address_next;
     end
 
-    always_ff @(posedge clk) begin
-        if (issue_read) begin
-            rd_addr <= group_address;
+    for (genvar t = 0; t < 8; t++) begin : g_read
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                rd_valid[t] <= 1'b0;
+            end else begin
+                rd_valid[t] <= issue_read;
+            end
+            rd_addr[9*t +: 9] <= read_address_next;
         end
     end
 

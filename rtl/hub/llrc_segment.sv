@@ -28,7 +28,7 @@ module llrc_segment (
     input  logic           desc_pop,
     input  logic           desc_flush,
     output logic [119:0]   head_starts,
-    output logic [8:0]     head_base
+    output logic [71:0]    head_base
 );
 
     // ========================================================================
@@ -273,28 +273,38 @@ module llrc_segment (
     // ========================================================================
     // Descriptor queue
     // ========================================================================
-    logic [14:0]  queue_rows   [2][8];
-    logic [8:0]   queue_base   [2];
-    logic         queue_tag    [2];
+    // The row starts of the two entries are held as head and tail, so that
+    // head row j drives st_start of tile j straight from a register. The head
+    // is the entry of slot read_ptr. Whenever read_ptr moves, reset included,
+    // head and tail swap, and a row write goes to the head when its slot is
+    // the one that read_ptr selects after the edge.
+    logic [14:0]  head_rows  [8];
+    logic [14:0]  tail_rows  [8];
+    logic [8:0]   queue_base [2];
+    logic         queue_tag  [2];
     logic         write_ptr;
     logic         read_ptr;
+    logic         read_next;
+    logic         swap;
+    logic [8:0]   base_next;
     logic         pop_tag;
     logic [1:0]   drop_count;
     logic         drop;
     logic         push;
     logic         push_delayed;
-
-    always_comb begin
-        for (int j = 0; j < 8; j++) begin
-            head_starts[15*j +: 15] = queue_rows[read_ptr][j];
-        end
-    end
-
-    assign head_base   = queue_base[read_ptr];
+    logic         row_write;
+    logic         row_slot;
+    logic [2:0]   row_index;
+    logic [14:0]  row_value;
+    logic [8:0]   push_base;
+    logic         push_tag;
 
     // Drops remove the row starts of code blocks that an early sym_last left
     // without beats. The pipeline is empty then, so nothing pops meanwhile.
     assign drop = (drop_count != 2'd0) && (desc_count != 2'd0) && (queue_tag[read_ptr] == pop_tag);
+
+    assign read_next = rst_n && (read_ptr != (desc_pop || drop));
+    assign swap      = (read_next != read_ptr);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -308,9 +318,7 @@ module llrc_segment (
             if (push_delayed) begin
                 write_ptr <= !write_ptr;
             end
-            if (desc_pop || drop) begin
-                read_ptr <= !read_ptr;
-            end
+            read_ptr <= read_next;
             if (desc_pop) begin
                 pop_tag <= queue_tag[read_ptr];
             end
@@ -319,6 +327,37 @@ module llrc_segment (
             end else if (drop_count != 2'd0) begin
                 drop_count <= drop_count - 2'd1;
             end
+        end
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_rows
+        logic write_row;
+
+        assign write_row = row_write && (row_index == 3'(j));
+
+        always_ff @(posedge clk) begin
+            if (write_row && (row_slot == read_next)) begin
+                head_rows[j] <= row_value;
+            end else if (swap) begin
+                head_rows[j] <= tail_rows[j];
+            end
+            if (write_row && (row_slot != read_next)) begin
+                tail_rows[j] <= row_value;
+            end else if (swap) begin
+                tail_rows[j] <= head_rows[j];
+            end
+        end
+
+        assign head_starts[15*j +: 15] = head_rows[j];
+    end
+
+    // Code block base, one copy per tile
+    assign base_next = (push_delayed && (write_ptr == read_next)) ? push_base : queue_base[read_next];
+
+    for (genvar t = 0; t < 8; t++) begin : g_base
+        (* keep *)
+        always_ff @(posedge clk) begin
+            head_base[9*t +: 9] <= base_next;
         end
     end
 
@@ -361,14 +400,8 @@ module llrc_segment (
     logic        tx_final;
     logic        suppress;
     logic        can_start;
-    logic        row_write;
-    logic        row_slot;
-    logic [2:0]  row_index;
-    logic [14:0] row_value;
     logic        running_write;
     logic [3:0]  running_cb;
-    logic [8:0]  push_base;
-    logic        push_tag;
 
     assign row_count  = {1'b0, qm_code, 1'b0} + 4'd2;
     assign rv_now     = rv_order[2*tx_index[1:0] +: 2];
@@ -488,9 +521,6 @@ module llrc_segment (
     end
 
     always_ff @(posedge clk) begin
-        if (row_write) begin
-            queue_rows[row_slot][row_index] <= row_value;
-        end
         if (running_write) begin
             running_start[running_cb] <= row_value;
         end
