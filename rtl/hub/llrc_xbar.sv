@@ -42,61 +42,64 @@ module llrc_xbar (
     // ========================================================================
     // The tile shows a pop two cycles after it, so the grants of the last
     // two cycles are still in flight and the first entry not yet granted
-    // is entry 0, 1 or 2. The pops in flight are taken from the grant
-    // registers beside the arbiters, not from rq_pop, so the loop from a
-    // grant to the next request stays within the arbiters and the tile
-    // ports enter it only through the entry select. The read-port hold
-    // comes from a lookup in the feeder and is applied at the grants, late
-    // in the cycle.
+    // is entry 0, 1 or 2. The pops in flight are taken from the hub's own
+    // pop registers beside the arbiters, not from the tiles' rq_pop copies,
+    // so the loop from a grant to the next request stays within the
+    // arbiters. From the tile pins to the grant registers lie only the entry
+    // select, one destination decode per source and the arbiter. The
+    // read-port hold comes from a lookup in the feeder and is applied at the
+    // grants, late in the cycle.
     logic [7:0] grant_next [8];
     logic [7:0] grant      [8];
+    logic [7:0] request    [8];
     logic [7:0] pop_next;
-    logic [7:0] pop_view;
+    logic [7:0] popped;
     logic [7:0] pop_before;
     logic [7:0] select     [3];
-
-    always_comb begin
-        pop_view = 8'd0;
-        for (int d = 0; d < 8; d++) begin
-            pop_view = pop_view | grant[d];
-        end
-    end
+    logic [7:0] head_valid;
+    logic [2:0] head_tile  [8];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pop_before <= 8'd0;
         end else begin
-            pop_before <= pop_view;
+            pop_before <= popped;
         end
     end
 
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            select[0][s] = !pop_view[s] && !pop_before[s];
-            select[1][s] = (pop_view[s] != pop_before[s]);
-            select[2][s] = pop_view[s] && pop_before[s];
+            select[0][s] = !popped[s] && !pop_before[s];
+            select[1][s] = (popped[s] != pop_before[s]);
+            select[2][s] = popped[s] && pop_before[s];
+        end
+    end
+
+    // First entry not yet granted, and its destination decoded once
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            head_valid[s] = 1'b0;
+            head_tile[s]  = 3'd0;
+            for (int k = 0; k < 3; k++) begin
+                if (select[k][s]) begin
+                    head_valid[s] = head_valid[s] | rq_valid[3*s + k];
+                    head_tile[s]  = head_tile[s] | rq_tile[9*s + 3*k +: 3];
+                end
+            end
+        end
+        for (int d = 0; d < 8; d++) begin
+            for (int s = 0; s < 8; s++) begin
+                request[d][s] = head_valid[s] && (head_tile[s] == 3'(d));
+            end
         end
     end
 
     for (genvar d = 0; d < 8; d++) begin : g_arbiter
-        logic [7:0] request;
-
-        always_comb begin
-            for (int s = 0; s < 8; s++) begin
-                request[s] = 1'b0;
-                for (int k = 0; k < 3; k++) begin
-                    if (select[k][s] && rq_valid[3*s + k] && (rq_tile[9*s + 3*k +: 3] == 3'(d))) begin
-                        request[s] = 1'b1;
-                    end
-                end
-            end
-        end
-
         llrc_arbiter u_arbiter (
             .clk     (clk),
             .rst_n   (rst_n),
             .enable  (grant_open),
-            .request (request),
+            .request (request[d]),
             .grant   (grant_next[d])
         );
     end
@@ -122,7 +125,7 @@ module llrc_xbar (
             end_view <= 8'd0;
         end else begin
             for (int s = 0; s < 8; s++) begin
-                case ({pop_view[s], pop_before[s]})
+                case ({popped[s], pop_before[s]})
                     2'b00:   end_view[s] <= rq_end[3*s];
                     2'b11:   end_view[s] <= rq_end[3*s + 2];
                     default: end_view[s] <= rq_end[3*s + 1];
@@ -131,42 +134,103 @@ module llrc_xbar (
         end
     end
 
-    assign end_grant = rq_pop & end_view;
+    assign end_grant = popped & end_view;
 
     // ========================================================================
     // Grant registers
     // ========================================================================
-    logic [7:0] grant_mid  [8];
-    logic [7:0] grant_word [8];
-    logic [1:0] grant_history;
+    // rq_pop goes to the tiles and popped stays in the hub. They are equal,
+    // and synthesis must not merge them, so that each tile's pop can be
+    // placed by the tile.
+    logic [7:0] grant_mid    [8];
+    logic [7:0] grant_word   [8];
+    logic [7:0] grant_source [8];
+    logic [2:0] grant_history;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rq_pop <= 8'd0;
+        end else begin
+            rq_pop <= pop_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            popped <= 8'd0;
+        end else begin
+            popped <= pop_next;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            rq_pop        <= 8'd0;
-            grant_history <= 2'd0;
+            grant_history <= 3'd0;
             for (int d = 0; d < 8; d++) begin
-                grant[d]      <= 8'd0;
-                grant_mid[d]  <= 8'd0;
-                grant_word[d] <= 8'd0;
+                grant[d]        <= 8'd0;
+                grant_mid[d]    <= 8'd0;
+                grant_word[d]   <= 8'd0;
+                grant_source[d] <= 8'd0;
             end
         end else begin
-            rq_pop        <= pop_next;
-            grant_history <= {grant_history[0], (rq_pop != 8'd0)};
+            grant_history <= {grant_history[1:0], (popped != 8'd0)};
             for (int d = 0; d < 8; d++) begin
-                grant[d]      <= grant_next[d];
-                grant_mid[d]  <= grant[d];
-                grant_word[d] <= grant_mid[d];
+                grant[d]        <= grant_next[d];
+                grant_mid[d]    <= grant[d];
+                grant_word[d]   <= grant_mid[d];
+                grant_source[d] <= grant_word[d];
             end
         end
     end
 
-    assign recent_grant = (rq_pop != 8'd0) || (grant_history != 2'd0);
+    // A word granted at edge e reads its macro at edge e+6
+    assign recent_grant = (popped != 8'd0) || (grant_history != 3'd0);
 
     // ========================================================================
     // Word switch
     // ========================================================================
-    // The popped word is on rq_ two cycles after its grant and is registered
-    // once on its way to the destination.
+    // The popped word is on rq_ two cycles after its grant. It is registered
+    // at the hub's edge by its source tile, and switched to its destination
+    // in the cycle after.
+    logic [7:0]  pop_word;
+    logic [47:0] source_data [8];
+    logic [7:0]  source_mask [8];
+    logic [8:0]  source_addr [8];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pop_word <= 8'd0;
+        end else begin
+            pop_word <= pop_before;
+        end
+    end
+
+    for (genvar s = 0; s < 8; s++) begin : g_source
+        logic        source_clk;
+        logic [47:0] held_data;
+        logic [7:0]  held_mask;
+        logic [8:0]  held_addr;
+
+        llrc_clock_gate u_source_gate (
+            .clk         (clk),
+            .enable      (pop_word[s]),
+            .test_enable (scan_en),
+            .clk_gated   (source_clk)
+        );
+
+        always_ff @(posedge source_clk) begin
+            held_data <= rq_data[48*s +: 48];
+            held_mask <= rq_mask[8*s +: 8];
+            held_addr <= rq_addr[9*s +: 9];
+        end
+
+        assign source_data[s] = held_data;
+        assign source_mask[s] = held_mask;
+        assign source_addr[s] = held_addr;
+    end
+
     for (genvar d = 0; d < 8; d++) begin : g_switch
         logic        word_clk;
         logic        word_load;
@@ -174,17 +238,17 @@ module llrc_xbar (
         logic [7:0]  word_mask;
         logic [8:0]  word_addr;
 
-        assign word_load = (grant_word[d] != 8'd0);
+        assign word_load = (grant_source[d] != 8'd0);
 
         always_comb begin
             word_data = 48'd0;
             word_mask = 8'd0;
             word_addr = 9'd0;
             for (int s = 0; s < 8; s++) begin
-                if (grant_word[d][s]) begin
-                    word_data = word_data | rq_data[48*s +: 48];
-                    word_mask = word_mask | rq_mask[8*s +: 8];
-                    word_addr = word_addr | rq_addr[9*s +: 9];
+                if (grant_source[d][s]) begin
+                    word_data = word_data | source_data[s];
+                    word_mask = word_mask | source_mask[s];
+                    word_addr = word_addr | source_addr[s];
                 end
             end
         end
@@ -215,8 +279,8 @@ module llrc_xbar (
     // Drain tracking
     // ========================================================================
     // A segment is written once every active row has had the grant of its
-    // last word and that word has passed the bank write, six cycles later.
-    localparam int WRITE_DELAY = 6;
+    // last word and that word has passed the bank write, seven cycles later.
+    localparam int WRITE_DELAY = 7;
 
     logic [7:0] end_delay [WRITE_DELAY];
 
