@@ -264,11 +264,8 @@ module llrc_feeder (
     end
 
     // ------------------------------------------------------------------------
-    // Lane decode
+    // Tag stage
     // ------------------------------------------------------------------------
-    // The last tag stage holds the fill of every lane and a one-hot word
-    // select per output word, so the beat register sees only an AND-OR
-    // behind the read data.
     logic       pipe_valid;
     logic       pipe_last;
     logic       pipe_zero;
@@ -280,11 +277,13 @@ module llrc_feeder (
     assign {pipe_valid, pipe_last, pipe_zero, pipe_rotation,
             pipe_filler_low, pipe_filler_high, pipe_zero_from} = tag_pipe[TAG_DELAY-1];
 
-    logic        tag_valid;
-    logic        tag_last;
-    logic [7:0]  tag_select [8];
-    logic [63:0] tag_zero_lane;
-    logic [63:0] tag_filler_lane;
+    logic       tag_valid;
+    logic       tag_last;
+    logic       tag_zero;
+    logic [2:0] tag_rotation;
+    logic [6:0] tag_filler_low;
+    logic [6:0] tag_filler_high;
+    logic [6:0] tag_zero_from;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -295,83 +294,28 @@ module llrc_feeder (
     end
 
     always_ff @(posedge clk) begin
-        tag_last <= pipe_last;
-        for (int k = 0; k < 8; k++) begin
-            for (int t = 0; t < 8; t++) begin
-                tag_select[k][t] <= (3'(t) == 3'(k) + pipe_rotation);
-            end
-        end
-        for (int m = 0; m < 64; m++) begin
-            tag_zero_lane[m]   <= pipe_zero || (7'(m) >= pipe_zero_from);
-            tag_filler_lane[m] <= (7'(m) >= pipe_filler_low) && (7'(m) < pipe_filler_high);
-        end
+        tag_last        <= pipe_last;
+        tag_zero        <= pipe_zero;
+        tag_rotation    <= pipe_rotation;
+        tag_filler_low  <= pipe_filler_low;
+        tag_filler_high <= pipe_filler_high;
+        tag_zero_from   <= pipe_zero_from;
     end
 
     // ========================================================================
-    // Rotation and fill
+    // Beat register
     // ========================================================================
-    logic [383:0] rotated;
-    logic [383:0] filled;
-
-    always_comb begin
-        rotated = '0;
-        for (int k = 0; k < 8; k++) begin
-            for (int t = 0; t < 8; t++) begin
-                if (tag_select[k][t]) begin
-                    rotated[48*k +: 48] = rotated[48*k +: 48] | rd_data[48*t +: 48];
-                end
-            end
-        end
-    end
-
-    always_comb begin
-        for (int m = 0; m < 64; m++) begin
-            if (tag_zero_lane[m]) begin
-                filled[6*m +: 6] = 6'd0;
-            end else if (tag_filler_lane[m]) begin
-                filled[6*m +: 6] = 6'd31;
-            end else begin
-                filled[6*m +: 6] = rotated[6*m +: 6];
-            end
-        end
-    end
-
-    // ========================================================================
-    // Beat register, output buffer and output register
-    // ========================================================================
-    // Every issued beat holds a credit until it leaves the port. The beat
-    // register, the five buffer entries and the output register take all
-    // beats in flight, so ldpc_ready may fall in any cycle. The beat register
-    // holds only while the buffer is full, and no credit is left then for a
-    // beat behind it. The buffer pointers are one-hot rings.
-    //
-    // The output register drives the port directly, to keep the port budget
-    // free of logic. It loads the buffer head, or the beat register while
-    // the buffer is empty.
-    localparam int ENTRIES = CREDITS - 2;
-
-    logic               beat_clk;
-    logic               beat_valid;
-    logic               beat_last;
-    logic [383:0]       beat_llr;
-    logic [383:0]       entry_llr  [ENTRIES];
-    logic               entry_last [ENTRIES];
-    logic [ENTRIES-1:0] write_ring;
-    logic [ENTRIES-1:0] read_ring;
-    logic [2:0]         entry_count;
-    logic               buffer_any;
-    logic               output_free;
-    logic               output_load;
-    logic               bypass;
-    logic               push;
-    logic               pop;
-
-    assign buffer_any  = (entry_count != 3'd0);
-    assign output_free = !ldpc_valid || depart;
-    assign output_load = output_free && (buffer_any || beat_valid);
-    assign bypass      = output_free && !buffer_any && beat_valid;
-    assign pop         = output_free && buffer_any;
-    assign push        = beat_valid && !bypass && (entry_count != 3'(ENTRIES));
+    // The read data is registered as it arrives from the tiles, and the fill
+    // of every lane and a one-hot word select per output word are decoded
+    // beside it. Rotation and fill follow the register, so the wires from
+    // the tiles carry no logic and the readout keeps its latency.
+    logic         beat_clk;
+    logic         beat_valid;
+    logic         beat_last;
+    logic [383:0] beat_data;
+    logic [7:0]   beat_select [8];
+    logic [63:0]  beat_zero_lane;
+    logic [63:0]  beat_filler_lane;
 
     llrc_clock_gate u_beat_gate (
         .clk         (clk),
@@ -381,9 +325,82 @@ module llrc_feeder (
     );
 
     always_ff @(posedge beat_clk) begin
-        beat_llr  <= filled;
+        beat_data <= rd_data;
         beat_last <= tag_last;
+        for (int k = 0; k < 8; k++) begin
+            for (int t = 0; t < 8; t++) begin
+                beat_select[k][t] <= (3'(t) == 3'(k) + tag_rotation);
+            end
+        end
+        for (int m = 0; m < 64; m++) begin
+            beat_zero_lane[m]   <= tag_zero || (7'(m) >= tag_zero_from);
+            beat_filler_lane[m] <= (7'(m) >= tag_filler_low) && (7'(m) < tag_filler_high);
+        end
     end
+
+    // ------------------------------------------------------------------------
+    // Rotation and fill
+    // ------------------------------------------------------------------------
+    logic [383:0] rotated;
+    logic [383:0] filled;
+
+    always_comb begin
+        rotated = '0;
+        for (int k = 0; k < 8; k++) begin
+            for (int t = 0; t < 8; t++) begin
+                if (beat_select[k][t]) begin
+                    rotated[48*k +: 48] = rotated[48*k +: 48] | beat_data[48*t +: 48];
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int m = 0; m < 64; m++) begin
+            if (beat_zero_lane[m]) begin
+                filled[6*m +: 6] = 6'd0;
+            end else if (beat_filler_lane[m]) begin
+                filled[6*m +: 6] = 6'd31;
+            end else begin
+                filled[6*m +: 6] = rotated[6*m +: 6];
+            end
+        end
+    end
+
+    // ========================================================================
+    // Output buffer and output register
+    // ========================================================================
+    // Every issued beat holds a credit until it leaves the port. The beat
+    // register, the five buffer entries and the output register take all
+    // beats in flight, so ldpc_ready may fall in any cycle. The beat register
+    // holds only while the buffer is full, and no credit is left then for a
+    // beat behind it. The buffer pointers are one-hot rings.
+    //
+    // The output register drives the port directly, to keep the port budget
+    // free of logic. It loads the buffer head, or the beat while the buffer
+    // is empty.
+    localparam int ENTRIES = CREDITS - 2;
+
+    logic [383:0]       entry_llr  [ENTRIES];
+    logic               entry_last [ENTRIES];
+    logic [ENTRIES-1:0] write_ring;
+    logic [ENTRIES-1:0] read_ring;
+    logic [2:0]         entry_count;
+    logic               buffer_any;
+    logic               buffer_room;
+    logic               output_free;
+    logic               output_load;
+    logic               bypass;
+    logic               push;
+    logic               pop;
+
+    assign buffer_any  = (entry_count != 3'd0);
+    assign buffer_room = (entry_count != 3'(ENTRIES));
+    assign output_free = !ldpc_valid || depart;
+    assign output_load = output_free && (buffer_any || beat_valid);
+    assign bypass      = output_free && !buffer_any && beat_valid;
+    assign pop         = output_free && buffer_any;
+    assign push        = beat_valid && !bypass && buffer_room;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -393,23 +410,27 @@ module llrc_feeder (
         end
     end
 
+    // An entry's clock gate opens from registers alone, for every beat that
+    // may be pushed, because ldpc_ready arrives too late for a gate enable.
+    // A beat that bypasses instead is written into the free entry at the
+    // write ring and never read from there.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic         entry_clk;
-        logic         entry_load;
+        logic         entry_open;
         logic [383:0] entry_value;
         logic         entry_end;
 
-        assign entry_load = push && write_ring[i];
+        assign entry_open = beat_valid && buffer_room && (buffer_any || ldpc_valid) && write_ring[i];
 
         llrc_clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (entry_load),
+            .enable      (entry_open),
             .test_enable (scan_en),
             .clk_gated   (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-            entry_value <= beat_llr;
+            entry_value <= filled;
             entry_end   <= beat_last;
         end
 
@@ -446,6 +467,7 @@ module llrc_feeder (
     logic [ENTRIES:0]   source_next;
     logic [ENTRIES:0]   source;
     logic               output_clk;
+    logic               output_open;
     logic [383:0]       next_llr;
     logic               next_last;
 
@@ -469,7 +491,7 @@ module llrc_feeder (
     end
 
     always_comb begin
-        next_llr  = source[ENTRIES] ? beat_llr : '0;
+        next_llr  = source[ENTRIES] ? filled : '0;
         next_last = source[ENTRIES] && beat_last;
         for (int i = 0; i < ENTRIES; i++) begin
             if (source[i]) begin
@@ -479,15 +501,22 @@ module llrc_feeder (
         end
     end
 
+    // The gate opens from registers whenever a beat is there to load, and
+    // ldpc_ready decides at the data input whether the register loads or
+    // holds, so that the port does not drive a gate enable.
+    assign output_open = buffer_any || beat_valid;
+
     llrc_clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (output_load),
+        .enable      (output_open),
         .test_enable (scan_en),
         .clk_gated   (output_clk)
     );
 
     always_ff @(posedge output_clk) begin
-        ldpc_llr <= next_llr;
+        if (output_free) begin
+            ldpc_llr <= next_llr;
+        end
     end
 
     always_ff @(posedge clk) begin

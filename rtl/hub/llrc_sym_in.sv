@@ -253,20 +253,25 @@ module llrc_sym_in (
     logic         input_last_second;
     logic         input_ends_slot;
 
+    // The data's gate opens on sym_ready alone, because sym_valid arrives too
+    // late for a gate enable. A cycle without a beat loads data that nothing
+    // reads. After a beat that is split, sym_ready is low for a cycle, which
+    // holds the data for the second half. The mask loads only with a beat,
+    // because the lane masks reach the tiles in every cycle.
     llrc_clock_gate u_input_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (sym_ready),
         .test_enable (scan_en),
         .clk_gated   (input_clk)
     );
 
     always_ff @(posedge input_clk) begin
         input_data <= sym_re;
-        input_mask <= sym_mask;
     end
 
     always_ff @(posedge clk) begin
         if (accept) begin
+            input_mask        <= sym_mask;
             input_split_at    <= cb_short ? cb_left[3:0] : 4'd8;
             input_split       <= will_split;
             input_first       <= !segment_open;
