@@ -150,7 +150,9 @@ fixed in this specification.
        they collide with the first readout on the macro read port.
      - critical
      - Read-port hold from the start of the readout, with the first group
-       address issued only after three edges without a grant (plan 5.4).
+       address issued only after four edges without a grant, one more than
+       at first because the popped word is registered at the hub's edge
+       (plan 5.4).
      - ``readout_phases`` runs (``contend`` and ``workload`` cases), with
        readouts started at four phases and resumed after ``ldpc_ready``
        stalls while other code blocks combine, and the tile's assertion that

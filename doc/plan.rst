@@ -306,7 +306,7 @@ slot.
 
 Code block ``r`` becomes readable once its segment of the last slot has been
 completely written into the store. The crossbar knows this when every active row
-(tiles 0 to Qm-1) has had the end entry of that segment granted and six further
+(tiles 0 to Qm-1) has had the end entry of that segment granted and seven further
 cycles have passed. Because each FIFO is in order, all earlier slots of the code
 block have been written by then. An accepted request for a code block that is
 not yet readable waits inside the feeder until it is, so a readout never meets
@@ -339,10 +339,22 @@ Beat accepted to ``re_`` at the tiles                   3 cycles
 ``rq_full`` to ``sym_ready`` low                        1 cycle
 Grant registered at edge e to ``rq_pop`` high           cycle e
 ``rq_pop`` to the popped word on ``rq_``                2 cycles
-Popped word to ``bk_`` through a hub register           1 cycle
+Popped word on ``rq_`` to ``bk_``                       2 cycles
 ``bk_`` in cycle n to the macro read                    edge n+2, written at edge n+3
 ``rd_`` in cycle n to the macro read                    edge n+2, ``rd_data`` in cycle n+3
 ======================================================  ===================================
+
+Every tile input is driven by a hub register of its own for that tile, with no
+logic between the register and the pin, so that the register can be placed by
+the tile. Fields that every tile takes, such as the descriptor, the segment
+fields on ``st_`` and the read address, are therefore held in eight equal
+copies, which synthesis must keep apart. The exception is ``cfg_ncb``, which
+the tile does not read and which comes from the hub's own copy. The row starts
+on ``st_start`` are the head entry of the hub's row-start queue. The tile
+outputs that feed hub logic across the die, the popped word on ``rq_`` and the
+read data, are registered at the hub's edge before any logic. The request view
+(``rq_valid``, ``rq_tile``, ``rq_end``) enters the arbiters in the same cycle,
+because the loop of section 5.2 has no cycle to spare.
 
 A beat accepted in cycle ``n`` thus reaches the stream engines in cycle
 ``n + 10`` and has its words in the FIFO by cycle ``n + 14``. The almost-full
@@ -414,16 +426,17 @@ pop, so the hub has at most two grants in flight per tile and counts them. Each
 source requests, for its first entry not yet granted, the arbiter of that
 entry's destination. Each arbiter grants one source per cycle in round-robin
 order and registers the grant. A grant reaches the tile as a registered pop, the
-tile registers the popped word onto its ``rq_`` port, and the crossbar switches
-the word with the grant delayed to match. Every tile port is registered, so no
-path crosses the tile edge twice in one cycle, and an input can move one word
-per cycle.
+tile registers the popped word onto its ``rq_`` port, the hub registers it by
+its source, and the crossbar switches it in the next cycle with the grant
+delayed to match. Every tile port is registered, so no path crosses the tile
+edge twice in one cycle, and an input can move one word per cycle.
 
 The arbiters sit together in the middle of the hub. The grants in flight are
-taken from their own grant registers, and each arbiter decodes the entry
-select and destination of every source itself, so that within one cycle the
-loop crosses the hub only once, from the tiles' request registers to the
-grant registers.
+taken from a hub copy of the pop registers beside them, not from the copies
+that drive ``rq_pop``. Between the tiles' request registers and the grant
+registers lie only the select of each source's first entry not yet granted,
+one destination decode per source and the arbiter, so that within one cycle
+the loop crosses the hub only once.
 
 5.3 Forwarding loop
 -------------------
@@ -446,27 +459,27 @@ readout. An uncontended readout runs as shown below, where edge 0 is the edge at
 which ``ldpc_req_valid`` and ``ldpc_req_ready`` are both high and the code block
 is readable.
 
-=====  ======  ======================================================
+=====  ======  ===========================================================================
 Edge   Where   Step
-=====  ======  ======================================================
+=====  ======  ===========================================================================
 0      hub     request registered, code block looked up, hold in effect
 1      hub     first group address registered, ``rd_`` in cycle 1
 2      tile    read address registered at the tile input
 3      tile    macro read
 4      tile    saturated data registered, ``rd_data`` in cycle 4
-5      hub     rotation, filler fill and past-Ncb fill registered
-6      hub     output register, ``ldpc_valid`` high in cycle 6
-=====  ======  ======================================================
+5      hub     read data registered at the hub's edge, lane fill decoded
+6      hub     rotation and fill into the output register, ``ldpc_valid`` high in cycle 6
+=====  ======  ===========================================================================
 
-A grant registered at edge ``e`` reads its macro at edge ``e+5``, and a group
+A grant registered at edge ``e`` reads its macro at edge ``e+6``, and a group
 address registered at edge ``h`` reads at edge ``h+2``. The hold is set at the
 edge at which the readout starts, which is the request's edge or, for a code
 block that was not yet readable, the edge at which it becomes readable. From the
 next edge on, the arbiters register no grant until the last group address of
 the readout has been issued, and the hold stays on through ``ldpc_ready``
 stalls. The first group address is registered at the first edge ``h`` after the
-hold is set for which no grant was registered at edges ``h-3``, ``h-2`` and
-``h-1``. That is edge 1 without contention and edge 4 at the latest, so words
+hold is set for which no grant was registered at edges ``h-4`` to ``h-1``.
+That is edge 1 without contention and edge 5 at the latest, so words
 already granted never reach a read port in a readout cycle and the bank slice
 needs no ready. The tile gives the readout priority if both ever meet, and an
 assertion in the tile flags it as a design error.
@@ -480,9 +493,17 @@ straight from flops and takes a beat directly when the buffer is empty. The
 feeder issues a group address only against a credit. Seven credits cover the
 beats in flight between the address register and the output, and a credit
 returns one cycle after its beat leaves, from a registered copy of the
-departure, so that ``ldpc_ready`` drives only the output register's enable and
-the readout still moves one beat per cycle. ``ldpc_ready`` can therefore fall
-in any cycle without losing or repeating a beat.
+departure, so that ``ldpc_ready`` drives no logic of the address side and the
+readout still moves one beat per cycle. ``ldpc_ready`` can therefore fall in
+any cycle without losing or repeating a beat.
+
+No clock gate takes its enable from a port. The output register's gate opens
+whenever a beat is waiting, and ``ldpc_ready`` selects between loading and
+holding at the register's data input. A buffer entry's gate opens for every
+beat that may be pushed, and a beat that bypasses the buffer is then also
+written into the free entry, where it is never read. The symbol input
+register's gate opens on ``sym_ready``, and its data is read only after a
+beat has been taken.
 
 6 Clocks, resets and modes
 ==========================
@@ -533,8 +554,8 @@ output is low and is cleared at the eighth edge after that output has risen.
 A legal pulse therefore gives a core reset of at least eight ``clk`` cycles
 (7.5 ns), which spans three ``hclk`` periods, so the fabric always samples it.
 The hub resets its registers from the core reset and sends each tile a
-registered copy in parallel, which the tile registers again. The tiles therefore
-enter and leave reset one cycle after the hub. The hub leaves reset idle, so no
+registered copy of its own in parallel, which the tile registers again. The
+tiles therefore enter and leave reset one cycle after the hub. The hub leaves reset idle, so no
 transfer reaches a tile in that cycle. The core reset also crosses into the
 fabric through a two-stage ``hclk`` synchronizer, whose output the slave uses
 directly as ``STATUS.CORE_RESET``. The synchronizers have no reset.
