@@ -145,6 +145,8 @@ module llrc_corner (
             st_llr[48*j +: 48] <= row_llr;
         end
 
+        // Rows 0 and 1 are active in every mode, so their valid registers
+        // are equal and are kept apart like the other copies below
         (* keep *)
         always_ff @(posedge clk) begin
             if (!rst_n) begin
