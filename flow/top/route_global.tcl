@@ -7,6 +7,19 @@ source [file dirname [info script]]/setup.tcl
 stage_open 6_cts.odb placement 1
 
 # ----------------------------------------------------------------------------
+# Slew and load ahead of the route
+# ----------------------------------------------------------------------------
+# Each buffer that repair adds after the route makes the router count its
+# overflow over the whole grid again, about a second a buffer at the top
+# (run R3). Slew and load are therefore repaired on placement parasitics
+# first, with margin, and the routed repair below is left the few misses
+# the route shows.
+set slew_margin 20
+set cap_margin  20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # The router copies a macro's obstructions on the layer below its top layer
@@ -29,18 +42,27 @@ global_route \
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
-# The incremental router stopped with GRT-0229 (an edge use of 65,535 on the
-# ceiling layer) after repair in run R1, so the repaired design is routed
-# again from the start instead.
-estimate_parasitics -global_routing
+# With the router's parasitics in force, every repair move makes the router
+# count the overflow of the whole grid again, a second or more a move at the
+# top: repair took two hours a revision in run R2 and had not finished its
+# slew pass after 20 minutes in run R4. The routed parasitics are therefore
+# written once and read back over placement estimates, so that only the
+# nets that repair changes are estimated from placement. The incremental
+# router also stopped with GRT-0229 after repair in run R1, so the repaired
+# design is routed again from the start.
+estimate_parasitics -global_routing -spef_file $build_dir/7_grt.routed.spef
+stage_read_sdc
+stage_report 7_grt.routed
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/7_grt.routed_$corner.spef
+}
 stage_read_sdc
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Every repair move updates the router's dirty nets. After a plain route,
-# repair took about two hours a revision (run R2). Hold repair on placement
-# parasitics left -50 ps of hold and 86 ps more setup miss after the route,
-# so it stays on the routed parasitics.
+# Hold repair on placement parasitics left -50 ps of hold and 86 ps more
+# setup miss after the route (run R2), so it stays on the routed ones.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -verbose
 kit_dont_use
