@@ -19,6 +19,12 @@ module llrc_tb;
   localparam int MIN_SYMBOLS = 108;
   localparam int MIN_LENGTH  = 106;
 
+  // Latest first output beat after a request, in cycles, without contention (the required
+  // readout latency) and under the read-port hold, whose first group address comes at edge 5
+  // at the latest, five cycles ahead of ldpc_valid
+  localparam int LATENCY_UNCONTENDED = 7;
+  localparam int LATENCY_HELD        = 10;
+
   // Beats of the last slot of case dense at which its stalled readout is requested, and at
   // which its paused input resumes under a held readout
   localparam int DENSE_REQUEST_BEAT = 50;
@@ -382,6 +388,8 @@ module llrc_tb;
 
     check_outcome_count();
     note($sformatf("%0d readouts, %0d output beats checked, %0d starts", reads_done, beats_checked, starts_counted));
+    note($sformatf("first beat bounded in %0d readouts without contention and %0d under the read-port hold",
+                   reads_uncontended, reads_held));
     clk_wait(4);
     $display("BENCH PASS");
     $finish;

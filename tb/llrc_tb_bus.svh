@@ -224,8 +224,11 @@
     deadline = hcycle + limit_hclk;
     forever begin
       read_status(status);
-      if (status[bit_index] === value)
+      if (status[bit_index] === value) begin
+        if (bit_index == STATUS_RECEIVED && value)
+          block_done_seen = 1'b1;
         break;
+      end
       if (hcycle > deadline)
         fail($sformatf("%s: STATUS[%0d] stays %0d (STATUS 0x%02h)", what, bit_index, !value, status[6:0]));
     end
@@ -255,6 +258,8 @@
     if (outcome != expected)
       fail($sformatf("%s: outcome 0x%01h, expected 0x%01h", what, outcome, expected));
     outcomes_counted++;
+    if (outcome == EVENT_DONE)
+      block_done_seen = 1'b1;
     check_irq(events[3:0], what);
     bus_write(ADDR_EVENTS, {28'd0, outcome});
   endtask
@@ -297,6 +302,7 @@
     if (active) begin
       sym_allowed = 1'b1;
       req_allowed = 1'b1;
+      forget_block();
     end
     bus_write(ADDR_CTRL, CTRL_START);
     starts_counted++;
@@ -316,6 +322,7 @@
     if (events[2:0] != 0)
       fail($sformatf("%s: release came with EVENTS 0x%01h", what, events[3:0]));
     req_allowed = sym_allowed;
+    forget_block();
     bus_write(ADDR_EVENTS, {28'd0, EVENT_RELEASED});
     wait_status(STATUS_RELEASE_PENDING, 1'b0, 200, what);
   endtask

@@ -125,6 +125,7 @@
   int           blk_beats          = 1;
   int           read_queue_cb    [$];
   longint       read_queue_cycle [$];
+  int           read_queue_bound [$];
   int           read_beat          = 0;
   bit           read_first_seen    = 1'b0;
   int           reads_accepted     = 0;
@@ -180,9 +181,35 @@
     return (read_queue_cb[0] >= blk_cb_count) ? 1 : blk_beats;
   endfunction
 
+  // A request taken after DONE meets no combining, and one for a code block already read
+  // out meets at most the read-port hold. Either bound applies only with no readout ahead.
+  bit block_done_seen   = 1'b0;
+  int reads_uncontended = 0;
+  int reads_held        = 0;
+  bit cb_read_seen [0:15];
+
+  function automatic void forget_block();
+    block_done_seen = 1'b0;
+    for (int cb = 0; cb < 16; cb++)
+      cb_read_seen[cb] = 1'b0;
+  endfunction
+
+  initial forget_block();
+
+  function automatic int latency_bound(input int cb);
+    if (cb >= blk_cb_count || read_queue_cb.size() != 0)
+      return 0;
+    if (block_done_seen)
+      return LATENCY_UNCONTENDED;
+    if (cb_read_seen[cb])
+      return LATENCY_HELD;
+    return 0;
+  endfunction
+
   function automatic void clear_readouts();
     read_queue_cb.delete();
     read_queue_cycle.delete();
+    read_queue_bound.delete();
     read_beat       = 0;
     read_first_seen = 1'b0;
     stall_pending   = 1'b0;
@@ -193,6 +220,7 @@
     if (!rst_n && core_reset_age >= RESET_SETTLE_CYCLES) begin
       // A core reset abandons every readout
       clear_readouts();
+      forget_block();
     end else if (reset_done) begin
 
       // beat out
@@ -205,13 +233,23 @@
           if (!read_first_seen) begin
             read_first_seen   = 1'b1;
             read_latency_last = int'(cycle - 1 - read_queue_cycle[0]);
+            if (read_queue_bound[0] == LATENCY_UNCONTENDED)
+              reads_uncontended++;
+            else if (read_queue_bound[0] == LATENCY_HELD)
+              reads_held++;
+            if (read_queue_bound[0] != 0 && read_latency_last > read_queue_bound[0])
+              fail($sformatf("case %s cb %0d: first beat %0d cycles after the request, at most %0d allowed",
+                             case_name, read_queue_cb[0], read_latency_last, read_queue_bound[0]));
           end
           if (ldpc_ready) begin
             check_beat(read_queue_cb[0], read_beat, ldpc_llr, ldpc_last);
             read_beat++;
             if (read_beat == head_beats()) begin
+              if (read_queue_cb[0] < blk_cb_count)
+                cb_read_seen[read_queue_cb[0]] = 1'b1;
               void'(read_queue_cb.pop_front());
               void'(read_queue_cycle.pop_front());
+              void'(read_queue_bound.pop_front());
               read_beat       = 0;
               read_first_seen = 1'b0;
               ready_waited    = 0;
@@ -229,6 +267,7 @@
 
       // request in
       if (ldpc_req_valid && ldpc_req_ready === 1'b1) begin
+        read_queue_bound.push_back(latency_bound(int'(ldpc_req_cb)));
         read_queue_cb.push_back(int'(ldpc_req_cb));
         read_queue_cycle.push_back(cycle);
         reads_accepted++;
