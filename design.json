@@ -62,7 +62,6 @@
     "plusargs": [
       "+test=workload",
       "+test=modulations",
-      "+test=tboms8",
       "+test=edges",
       "+test=backpressure",
       "+test=ahb",
@@ -71,7 +70,8 @@
       "+test=readout_phases +case=workload",
       "+test=requests",
       "+test=random +seed=1",
-      "+test=random +seed=2 +blocks=10"
+      "+test=random +seed=2 +blocks=10",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/plan.rst",

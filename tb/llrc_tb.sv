@@ -367,8 +367,6 @@ module llrc_tb;
       test_workload();
     else if (test_name == "modulations")
       test_modulations();
-    else if (test_name == "tboms8")
-      test_tboms8();
     else if (test_name == "edges")
       test_edges();
     else if (test_name == "backpressure")
@@ -383,6 +381,8 @@ module llrc_tb;
       test_requests();
     else if (test_name == "random")
       test_random();
+    else if (test_name == "pipeline")
+      test_pipeline();
     else
       fail({"unknown test ", test_name});
 

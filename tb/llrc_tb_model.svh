@@ -513,6 +513,16 @@
   int build_early_slot   = 0;
   int build_late_slot    = 0;
 
+  // Beats offered in each slot, with sym_last on the last of them; 0 offers the whole slot
+  int slot_cut_beats [0:63];
+
+  function automatic void clear_slot_cuts();
+    for (int slot = 0; slot < 64; slot++)
+      slot_cut_beats[slot] = 0;
+  endfunction
+
+  initial clear_slot_cuts();
+
   initial begin : build_process
     int slot_beats;
     int beat;
@@ -523,6 +533,8 @@
       for (int slot = 0; slot < build_slots; slot++) begin
         slot_beats = (build_nsym + 7) / 8;
         stop       = (slot == build_early_slot) ? slot_beats / 2 : slot_beats;
+        if (slot_cut_beats[slot] != 0)
+          stop = slot_cut_beats[slot];
         for (int b = 0; b < stop; b++) begin
           if (beat >= MAX_BEATS)
             fail({"built case too long: ", case_name});

@@ -119,22 +119,17 @@
   // Modulations, TBoMS, repetition and edges
   // ==========================================================================
 
+  // Case tboms8 takes eight slots on cycled redundancy versions, read out under random
+  // backpressure like qam16
   task automatic test_modulations;
-    case_list("qpsk,qam16,qam256");
+    case_list("qpsk,qam16,qam256,tboms8");
     bus_write(ADDR_IRQ_ENABLE, 32'hF);
     foreach (list_items[index]) begin
       if (index != 0)
         reset_between();
-      run_named_case(list_items[index], (index == 1) ? 1 : 0);
+      ready_percent = (list_items[index] == "tboms8") ? 70 : 50;
+      run_named_case(list_items[index], (index % 2 == 1) ? 1 : 0);
     end
-  endtask
-
-  task automatic test_tboms8;
-    case_list("tboms8");
-    bus_write(ADDR_IRQ_ENABLE, 32'hF);
-    ready_percent = 70;
-    foreach (list_items[index])
-      run_named_case(list_items[index], 1);
   endtask
 
   task automatic test_edges;
@@ -1288,4 +1283,74 @@
       run_block(block % 6, case_name);
     end
     stream_valid_percent = 100;
+  endtask
+
+  // ==========================================================================
+  // Slots cut short and releases in full-rate traffic
+  // ==========================================================================
+
+  task automatic test_pipeline;
+    bus_write(ADDR_IRQ_ENABLE, 32'hF);
+    for (int qm_code = 1; qm_code < 4; qm_code++)
+      cut_block(qm_code);
+    release_sweep();
+  endtask
+
+  // Sixteen slots of three code blocks, each slot ended by sym_last at another beat. A cut a
+  // few beats into the last code block lets the next slot's first beat follow that code
+  // block's first beat closely, so its row starts are popped while the row starts of the
+  // code block after it are still being written. Cuts in the earlier code blocks skip the
+  // rest of the slot, the last slot among them, and beats are offered after it.
+  task automatic cut_block(input int qm_code);
+    int    last_first_beat;
+    string what;
+    what = $sformatf("cuts_qm%0d", 2 * (qm_code + 1));
+    synth_symbols[0] = 115;
+    synth_symbols[1] = 110;
+    synth_symbols[2] = 130;
+    last_first_beat  = (synth_symbols[0] + synth_symbols[1]) / 8;
+    clear_slot_cuts();
+    for (int slot = 0; slot < 12; slot++)
+      slot_cut_beats[slot] = last_first_beat + 1 + slot;
+    slot_cut_beats[12] = 5;
+    slot_cut_beats[13] = synth_symbols[0] / 8 + 1;
+    slot_cut_beats[15] = last_first_beat - 8;
+    build_scale_limit = 12;
+    build_case(what, qm_code, 1, 24, 1200, 24, 3, 8, 2, 8'b01_11_10_00, 95, -1, -1);
+    build_scale_limit = 0;
+    clear_slot_cuts();
+    stream_tail_cycles = 6;
+    stream_ready_watch = $test$plusargs("watch_ready");
+    run_block(0, what);
+    stream_ready_watch = 1'b0;
+    stream_tail_cycles = 0;
+  endtask
+
+  // Releases that reach the core at eight points of a full-rate 64QAM stream abandon the block
+  // with words at every stage between the FIFOs and the banks. Each is followed by a whole
+  // block on the same store, which must read back its own sums alone.
+  task automatic release_sweep;
+    string what;
+    synth_symbols[0] = MIN_SYMBOLS;
+    synth_symbols[1] = MIN_SYMBOLS + 9;
+    build_case("release_sweep", 2, 1, 4, 200, 8, 2, 2, 1, 8'h00, 95, -1, -1);
+    setup_block();
+    for (int point = 0; point < 8; point++) begin
+      what = $sformatf("release at point %0d", point);
+      write_start(1'b1);
+      fork
+        stream_case();
+        begin
+          wait (stream_running && stream_index >= case_beat_count / 2);
+          clk_wait(point);
+          bus_write(ADDR_CTRL, CTRL_RELEASE);
+          wait_events(EVENT_RELEASED | EVENT_ABORTED, 2000, what);
+          sym_allowed  = 1'b0;
+          stream_abort = 1'b1;
+        end
+      join
+      wait_outcome(EVENT_ABORTED, 0, what);
+      wait_released(what);
+      run_block(point % 6, {what, ", next block"});
+    end
   endtask
