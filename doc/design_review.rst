@@ -31,7 +31,7 @@ The findings on the first plan are listed below.
      - Only the first slot of each transmission starts at the RV's start. The
        hub keeps a running start per code block, advanced by E modulo the
        non-filler length, and the row starts count from it (plan 3.3).
-     - ``tboms8`` run and the ``workload`` run.
+     - ``modulations`` run (case ``tboms8``) and the ``workload`` run.
    * - R2
      - Tile 3 holds A for tile 5 and then B for tile 6. A is granted at edge
        10 and B at edge 11 while the registered word port still holds A, so A
@@ -156,7 +156,8 @@ fixed in this specification.
      - ``readout_phases`` runs (``contend`` and ``workload`` cases), with
        readouts started at four phases and resumed after ``ldpc_ready``
        stalls while other code blocks combine, and the tile's assertion that
-       no combine read meets a readout read.
+       no combine read meets a readout read. The readout monitor bounds the
+       first beat of a code block read out before at 10 cycles.
    * - 11
      - A request for a code block whose segment of the last slot is still in
        the FIFOs is served at once, so the readout overtakes the last LLRs of

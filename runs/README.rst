@@ -67,6 +67,14 @@ M4    0e6032d      ``signoff run signoff/llrc_top.toml --only mutants``   26 of 
 M5    dd37b3c      ``signoff run signoff/llrc_tile.toml --only mutants``  23 of 30 caught (26 needed), 17 of 20 in control
 K1    T5 tile      tile's targets, flat timing, reset and scan checks     all pass, flat setup +3.3 ps and hold +4.3 ps
 C2    72a26f0      ``.ci/run`` from a clean clone, eight threads          CI PASS in 14 min, coverage included
+B3    a3df6ee      ``signoff run signoff/llrc_top.toml --only             12 runs pass, 4,478 LLRs per 100 cycles, 6 cycles,
+                   lock,design,bench -j 4``                               58 s
+B4    a3df6ee      ``signoff run signoff/llrc_tile.toml --only            passes, 58 s
+                   lock,design,bench -j 4``
+M6    a3df6ee      ``signoff run signoff/llrc_top.toml --only mutants     28 of 30 caught, 19 of 20 in control (102 caught
+                   -j 4``                                                 by the pipeline run)
+F1    a3df6ee      bench runs on copies of the hub with one fault each    each new check fails on its fault, see
+                                                                          ``bench-b3-hub-pipeline.rst``
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
@@ -79,4 +87,6 @@ ceiling of the global route and without improve_placement in the top's
 detailed placement; placed slack is before the clock tree. T2's route and S1
 are recorded in ``tile-t2-route.rst`` and ``tile-s1-first-signoff.rst``; S1's
 slack is the sign-off command's, on extracted parasitics at every corner. P4
-ran the top on the timing views of the routed tile of T2.
+ran the top on the timing views of the routed tile of T2. B3, B4, M6 and F1
+test the testbench against the pipelined hub of commit b0c250a and are
+recorded in ``bench-b3-hub-pipeline.rst``.
