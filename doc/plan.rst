@@ -664,10 +664,11 @@ against the placed databases.
    of standard cells (run T5), which gives a tile outline of 142.992 x 64 um
    at 52.95% utilization of the final estimate, and top outlines of
    613.968 x 225 um (revision A) and 613.968 x 207 um (revision B). The routed
-   tile of run T5 reaches 52.56% after global route. The hub RTL is not
-   frozen, because the top's tile-to-hub paths do not yet meet the period
-   (run R2). Later tile RTL changes need a reason from a report, a review
-   or a failing test.
+   tile of run T6 reaches 53.38%. The hub RTL is not frozen. Its tile edge
+   registers (section 5) removed the tile-to-hub misses of run R2, but two
+   hub paths that load registers by every tile in one cycle still miss the
+   period on global-route parasitics (run R4). Later tile RTL changes need
+   a reason from a report, a review or a failing test.
 
 7.1 Tile
 --------

@@ -42,6 +42,16 @@ T4   c495597  tile   7_grt            -11.7     -37.9     8.0        0         \
 T4   c495597  tile   sign-off         +10.7     0         +4.0       \-        0    3,512
 T5   cdd25cf  tile   6_cts            +0.4      0.0       8.5        \-        \-   \-
 T5   cdd25cf  tile   sign-off         +3.3      0         +4.3       \-        0    3,519
+R3   6dbd146  top A  6_cts            -65.9     -317      7.4        \-        \-   6,572  ``top-r3-resistance-route.rst``
+T6   6dbd146  tile   6_cts            +9.9      0.0       12.9       \-        \-   3,629  ``tile-t6-margins.rst``
+T6   6dbd146  tile   7_grt            -11.8     -22.5     9.4        0         \-   3,641
+T6   6dbd146  tile   sign-off         +17.1     0         +6.9       \-        0    3,592
+R4   c5deba6  top A  5_place          -71.7     -606      -6.8       \-        \-   6,539  ``top-r4-hub-edge-registers.rst``
+R4   c5deba6  top A  6_cts            -39.6     -371      -23.5      \-        \-   7,235
+R4   c5deba6  top A  7_grt            -33.5     -1,819    0.2        0         \-   7,413
+R4   c5deba6  top B  5_place          -76.2     -1,384    -4.7       \-        \-   6,503
+R4   c5deba6  top B  6_cts            -27.8     -123      7.2        \-        \-   7,267
+R4   c5deba6  top B  7_grt            -14.6     -419      -0.4       0         \-   7,445
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -66,6 +76,7 @@ B2    0e6032d      ``--only lock,design,bench``, both levels              both p
 M4    0e6032d      ``signoff run signoff/llrc_top.toml --only mutants``   26 of 30 caught, 18 of 20 in control
 M5    dd37b3c      ``signoff run signoff/llrc_tile.toml --only mutants``  23 of 30 caught (26 needed), 17 of 20 in control
 K1    T5 tile      tile's targets, flat timing, reset and scan checks     all pass, flat setup +3.3 ps and hold +4.3 ps
+K2    T6 tile      tile's targets, flat timing, reset and scan checks     all pass, flat setup +17.1 ps and hold +6.9 ps
 C2    72a26f0      ``.ci/run`` from a clean clone, eight threads          CI PASS in 14 min, coverage included
 B3    a3df6ee      ``signoff run signoff/llrc_top.toml --only             12 runs pass, 4,478 LLRs per 100 cycles, 6 cycles,
                    lock,design,bench -j 4``                               58 s

@@ -26,6 +26,9 @@ UNIT_COLOURS = [
     ("u_corner", (90, 180, 90)),
     ("u_sym_in", (230, 120, 40)),
     ("u_regs", (220, 200, 40)),
+    ("u_segment", (40, 180, 180)),
+    ("u_block_ctrl", (150, 90, 40)),
+    ("u_scrambler", (140, 70, 200)),
 ]
 OTHER_COLOUR = (150, 150, 150)
 MACRO_COLOUR = (40, 40, 40)
