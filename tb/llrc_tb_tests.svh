@@ -180,6 +180,26 @@
     build_case("jumps256", 3, 1, 4, 141, 7, 16, 2, 2, 8'b00_00_10_00, 95, -1, -1);
     run_block(0, "jumps256");
 
+    // Row 7 ends code block 7 and starts code block 8 on the same indices 254 to 261, across
+    // FS = 257. The last beat completes four words with its flush, so two words still wait in the
+    // stream engine when the next beat completes three, and the third of these (local address
+    // 121) is held in the engine's last occupied place.
+    synth_symbols[0]  = 160;
+    synth_symbols[1]  = 160;
+    synth_symbols[2]  = 160;
+    synth_symbols[3]  = 152;
+    synth_symbols[4]  = 128;
+    synth_symbols[5]  = 128;
+    synth_symbols[6]  = 136;
+    synth_symbols[7]  = 120;
+    synth_symbols[8]  = 136;
+    synth_symbols[9]  = 152;
+    synth_symbols[10] = 160;
+    synth_symbols[11] = 120;
+    synth_symbols[12] = 112;
+    build_case("held_words", 3, 0, 29, 873, 323, 13, 1, 2, 8'b00_10_11_11, 100, -1, -1);
+    run_block(0, "held_words");
+
     // E above Ncb wraps the buffer within one slot
     synth_symbols[0] = 150;
     synth_symbols[1] = 133;
