@@ -130,8 +130,13 @@ def search(residues=None):
     return worst, witness
 
 
+# No whole segment fits a window of its own length, so longer SYMBOLS limits read that column
+def limit_column(symbols):
+    return min(symbols, WINDOW_LANES)
+
+
 def worst_over(worst, symbols, shortest, longest=2 * PIECE_LIMIT - 1):
-    return int(worst[shortest:longest + 1, symbols].max())
+    return int(worst[shortest:longest + 1, limit_column(symbols)].max())
 
 
 # ============================================================================
@@ -292,8 +297,13 @@ def main(argv=None):
     parser.add_argument("--tries", type=int, default=2000,
                         help="random descriptors tried on each witness geometry (0 skips)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--beats", type=int, default=cycles.WINDOW_BEATS,
+                        help="beats in the window (default: the cycle model's round trip)")
     args = parser.parse_args(argv)
     started = time.time()
+
+    global WINDOW_LANES
+    WINDOW_LANES = args.beats * model.LANES
 
     # word formation and bound
     problems = cross_check(check_descriptors())
@@ -302,10 +312,11 @@ def main(argv=None):
     if problems:
         return 1
     print(f"word formation agrees with llrc_cycles.py on {len(check_descriptors())} cases")
-    exact = all((cycles.window_bound(breaks, wraps) <= LIMIT_WORDS) == (2 * breaks + wraps <= 8)
-                for breaks in range(9) for wraps in range(17))
-    print(f"bound floor((119 + 14 f + 7 w) / 8) <= {LIMIT_WORDS} exactly when 2 f + w <= 8: "
-          f"{'yes' if exact else 'no'}")
+    if args.beats == cycles.WINDOW_BEATS:
+        exact = all((cycles.window_bound(breaks, wraps) <= LIMIT_WORDS) == (2 * breaks + wraps <= 8)
+                    for breaks in range(9) for wraps in range(17))
+        print(f"bound floor((119 + 14 f + 7 w) / 8) <= {LIMIT_WORDS} exactly when 2 f + w <= 8: "
+              f"{'yes' if exact else 'no'}")
     print(f"window {WINDOW_LANES} lanes, limit {LIMIT_WORDS} words (RESERVE {cycles.RESERVE} + 1), "
           f"FS and Ncb - FE from 8 to {PIECE_LIMIT - 1}, L from {SHORTEST_LENGTH}")
     print()
@@ -318,7 +329,7 @@ def main(argv=None):
 
     print(f"worst words per row by L at SYMBOLS >= {model.MIN_SYMBOLS}, real code blocks")
     for shortest in range(SHORTEST_LENGTH, 2 * PIECE_LIMIT, 16):
-        values = real[shortest:shortest + 16, model.MIN_SYMBOLS]
+        values = real[shortest:shortest + 16, limit_column(model.MIN_SYMBOLS)]
         print(f"  L {shortest:3} to {shortest + len(values) - 1:3}: "
               + " ".join(f"{int(value):2}" for value in values))
     print()
@@ -336,10 +347,11 @@ def main(argv=None):
                (model.MIN_LENGTH, model.MIN_SYMBOLS - 1))
     for shortest, symbols in targets:
         lengths = range(shortest, 2 * PIECE_LIMIT) if shortest == model.MIN_LENGTH else [shortest]
-        length = max(lengths, key=lambda value: real[value, symbols])
-        geometry = witness[(length, symbols)]
+        length = max(lengths, key=lambda value: real[value, limit_column(symbols)])
+        geometry = witness[(length, limit_column(symbols))]
         print(f"  L = {length}, SYMBOLS >= {symbols}: {describe(*geometry, symbols)}")
-        if args.tries:
+        # the cycle model's worst window spans its own round trip
+        if args.tries and args.beats == cycles.WINDOW_BEATS:
             words, desc = realize(geometry, symbols, args.tries, rng)
             if desc is None:
                 print("    no code block has this geometry")
