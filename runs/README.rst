@@ -75,6 +75,12 @@ M6    a3df6ee      ``signoff run signoff/llrc_top.toml --only mutants     28 of 
                    -j 4``                                                 by the pipeline run)
 F1    a3df6ee      bench runs on copies of the hub with one fault each    each new check fails on its fault, see
                                                                           ``bench-b3-hub-pipeline.rst``
+B5    5b3081c      ``signoff run signoff/llrc_top.toml --only             both pass, 12 runs, 4,478 LLRs per 100 cycles,
+                   lock,design,bench -j 4``, and the same for             6 cycles, 68 s each
+                   ``llrc_tile.toml``
+M7    5b3081c      ``signoff run signoff/llrc_tile.toml --only mutants    24 of 30 caught (26 needed), 17 of 20 in control
+                   -j 4``                                                 (20 caught by the edges run), see
+                                                                          ``bench-m7-tile-mutants.rst``
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
@@ -89,4 +95,5 @@ are recorded in ``tile-t2-route.rst`` and ``tile-s1-first-signoff.rst``; S1's
 slack is the sign-off command's, on extracted parasitics at every corner. P4
 ran the top on the timing views of the routed tile of T2. B3, B4, M6 and F1
 test the testbench against the pipelined hub of commit b0c250a and are
-recorded in ``bench-b3-hub-pipeline.rst``.
+recorded in ``bench-b3-hub-pipeline.rst``. B5 and M7 ran on the frozen tile
+with block ``held_words`` added to the ``edges`` run.
