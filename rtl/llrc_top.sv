@@ -54,18 +54,20 @@ module llrc_top (
     logic       port_enable;
     logic       core_rst_n;
     logic       datapath_rst_n;
+    logic       datapath_rst_n_next;
     logic [7:0] tile_rst_n;
     logic       block_reset;
 
     llrc_reset_sync u_reset_sync (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .test_mode      (test_mode),
-        .block_reset    (block_reset),
-        .port_enable    (port_enable),
-        .core_rst_n     (core_rst_n),
-        .datapath_rst_n (datapath_rst_n),
-        .tile_rst_n     (tile_rst_n)
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .test_mode           (test_mode),
+        .block_reset         (block_reset),
+        .port_enable         (port_enable),
+        .core_rst_n          (core_rst_n),
+        .datapath_rst_n      (datapath_rst_n),
+        .datapath_rst_n_next (datapath_rst_n_next),
+        .tile_rst_n          (tile_rst_n)
     );
 
     // ========================================================================
@@ -209,6 +211,7 @@ module llrc_top (
     // ========================================================================
     logic [1:0]   desc_count;
     logic         desc_pop;
+    logic         desc_pop_next;
     logic         desc_flush;
     logic [119:0] head_starts;
     logic [71:0]  head_base;
@@ -232,8 +235,10 @@ module llrc_top (
         .transmissions_last (transmissions_last),
         .rv_order           (rv_order),
         .symbols            (symbols),
+        .rst_n_next         (datapath_rst_n_next),
         .desc_count         (desc_count),
         .desc_pop           (desc_pop),
+        .desc_pop_next      (desc_pop_next),
         .desc_flush         (desc_flush),
         .head_starts        (head_starts),
         .head_base          (head_base)
@@ -337,6 +342,7 @@ module llrc_top (
         .head_starts       (head_starts),
         .head_base         (head_base),
         .desc_pop          (desc_pop),
+        .desc_pop_next     (desc_pop_next),
         .st_valid          (st_valid),
         .st_llr            (st_llr),
         .st_lane           (st_lane),

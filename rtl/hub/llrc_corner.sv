@@ -23,6 +23,7 @@ module llrc_corner (
     input  logic [119:0]   head_starts,
     input  logic [71:0]    head_base,
     output logic           desc_pop,
+    output logic           desc_pop_next,
 
     // Row engines, LLR from lane k of row j at st_llr[48j + 6k +: 6]
     output logic [7:0]     st_valid,
@@ -181,14 +182,12 @@ module llrc_corner (
     end
 
     // The first beat of a segment pops its row starts. The queue's head holds
-    // still until then.
+    // still until then, and the queue reads the pop one cycle ahead.
+    assign desc_pop_next = rst_n && beat_valid && beat_first;
+
     (* keep *)
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            desc_pop <= 1'b0;
-        end else begin
-            desc_pop <= beat_valid && beat_first;
-        end
+        desc_pop <= desc_pop_next;
     end
 
     assign st_start = head_starts;

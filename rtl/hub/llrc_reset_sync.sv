@@ -9,6 +9,7 @@ module llrc_reset_sync (
     output logic       port_enable,
     output logic       core_rst_n,
     output logic       datapath_rst_n,
+    output logic       datapath_rst_n_next,
     output logic [7:0] tile_rst_n
 );
 
@@ -57,9 +58,11 @@ module llrc_reset_sync (
     // The hub's datapath reset and the eight tile resets are equal registers.
     // They are kept apart, because merged copies would drive every tile's
     // reset from one flop across the die.
+    assign datapath_rst_n_next = release_next && !block_reset;
+
     (* keep *)
     always_ff @(posedge clk) begin
-        datapath_rst_n <= release_next && !block_reset;
+        datapath_rst_n <= datapath_rst_n_next;
     end
 
     for (genvar t = 0; t < 8; t++) begin : g_tile

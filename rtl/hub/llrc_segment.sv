@@ -24,8 +24,10 @@ module llrc_segment (
     input  logic [271:0]   symbols,
 
     // Descriptor queue
+    input  logic           rst_n_next,
     output logic [1:0]     desc_count,
     input  logic           desc_pop,
+    input  logic           desc_pop_next,
     input  logic           desc_flush,
     output logic [119:0]   head_starts,
     output logic [71:0]    head_base
@@ -285,65 +287,95 @@ module llrc_segment (
     logic         write_ptr;
     logic         read_ptr;
     logic         read_next;
-    logic         swap;
-    logic [8:0]   base_next;
+    logic         advance;
     logic         pop_tag;
     logic [1:0]   drop_count;
     logic         drop;
     logic         push;
     logic         push_delayed;
-    logic         row_write;
-    logic         row_slot;
-    logic [2:0]   row_index;
+    logic         row_write_next;
+    logic [2:0]   row_index_next;
     logic [14:0]  row_value;
     logic [8:0]   push_base;
     logic         push_tag;
 
     // Drops remove the row starts of code blocks that an early sym_last left
     // without beats. The pipeline is empty then, so nothing pops meanwhile.
-    assign drop = (drop_count != 2'd0) && (desc_count != 2'd0) && (queue_tag[read_ptr] == pop_tag);
+    assign drop      = (drop_count != 2'd0) && (desc_count != 2'd0) && (queue_tag[read_ptr] == pop_tag);
+    assign advance   = desc_pop || drop;
+    assign read_next = rst_n && (read_ptr != advance);
 
-    assign read_next = rst_n && (read_ptr != (desc_pop || drop));
-    assign swap      = (read_next != read_ptr);
+    // The swap and the row writes of the next cycle are formed from the
+    // queue's next state and registered by each row, so that a head row's
+    // register sees only local selects and the row value. The next state
+    // includes the next cycle's reset, which moves read_ptr as well.
+    logic [1:0] count_after;
+    logic [1:0] drops_after;
+    logic       pop_tag_after;
+    logic       tag_after [2];
+    logic       drop_after;
+    logic       read_after;
+    logic       swap_after;
+    logic       write_ptr_after;
+    logic       base_push_after;
 
-    always_ff @(posedge clk) begin
+    assign count_after     = rst_n ? (desc_count + {1'b0, push_delayed} - {1'b0, advance}) : 2'd0;
+    assign pop_tag_after   = rst_n && (desc_pop ? queue_tag[read_ptr] : pop_tag);
+    assign write_ptr_after = rst_n && (write_ptr != push_delayed);
+
+    always_comb begin
         if (!rst_n) begin
-            desc_count <= 2'd0;
-            write_ptr  <= 1'b0;
-            read_ptr   <= 1'b0;
-            pop_tag    <= 1'b0;
-            drop_count <= 2'd0;
+            drops_after = 2'd0;
+        end else if (desc_flush) begin
+            drops_after = 2'd2;
+        end else if (drop_count != 2'd0) begin
+            drops_after = drop_count - 2'd1;
         end else begin
-            desc_count <= desc_count + {1'b0, push_delayed} - {1'b0, desc_pop || drop};
-            if (push_delayed) begin
-                write_ptr <= !write_ptr;
-            end
-            read_ptr <= read_next;
-            if (desc_pop) begin
-                pop_tag <= queue_tag[read_ptr];
-            end
-            if (desc_flush) begin
-                drop_count <= 2'd2;
-            end else if (drop_count != 2'd0) begin
-                drop_count <= drop_count - 2'd1;
-            end
+            drops_after = 2'd0;
+        end
+        for (int i = 0; i < 2; i++) begin
+            tag_after[i] = (push_delayed && (write_ptr == 1'(i))) ? push_tag : queue_tag[i];
         end
     end
 
-    for (genvar j = 0; j < 8; j++) begin : g_rows
-        logic write_row;
+    assign drop_after      = (drops_after != 2'd0) && (count_after != 2'd0) && (tag_after[read_next] == pop_tag_after);
+    assign read_after      = rst_n_next && (read_next != (desc_pop_next || drop_after));
+    assign swap_after      = (read_after != read_next);
+    assign base_push_after = rst_n && push && (write_ptr_after == read_after);
 
-        assign write_row = row_write && (row_index == 3'(j));
+    always_ff @(posedge clk) begin
+        desc_count <= count_after;
+        drop_count <= drops_after;
+        pop_tag    <= pop_tag_after;
+        write_ptr  <= write_ptr_after;
+        read_ptr   <= read_next;
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_rows
+        logic swap_row;
+        logic head_write;
+        logic tail_write;
+        logic write_after;
+
+        assign write_after = row_write_next && (row_index_next == 3'(j));
+
+        // One copy per row, placed by its tile
+        (* keep *)
+        always_ff @(posedge clk) begin
+            swap_row   <= swap_after;
+            head_write <= write_after && (write_ptr == read_after);
+            tail_write <= write_after && (write_ptr != read_after);
+        end
 
         always_ff @(posedge clk) begin
-            if (write_row && (row_slot == read_next)) begin
+            if (head_write) begin
                 head_rows[j] <= row_value;
-            end else if (swap) begin
+            end else if (swap_row) begin
                 head_rows[j] <= tail_rows[j];
             end
-            if (write_row && (row_slot != read_next)) begin
+            if (tail_write) begin
                 tail_rows[j] <= row_value;
-            end else if (swap) begin
+            end else if (swap_row) begin
                 tail_rows[j] <= head_rows[j];
             end
         end
@@ -352,7 +384,16 @@ module llrc_segment (
     end
 
     // Code block base, one copy per tile
-    assign base_next = (push_delayed && (write_ptr == read_next)) ? push_base : queue_base[read_next];
+    logic       read_following;
+    logic       base_from_push;
+    logic [8:0] base_next;
+
+    always_ff @(posedge clk) begin
+        read_following <= read_after;
+        base_from_push <= base_push_after;
+    end
+
+    assign base_next = base_from_push ? push_base : queue_base[read_following];
 
     for (genvar t = 0; t < 8; t++) begin : g_base
         (* keep *)
@@ -499,21 +540,20 @@ module llrc_segment (
     // enables. The push follows one cycle later to match. The engine waits a
     // cycle after each code block (eng_settle), so the next code block still
     // sees the new write pointer, queue count and running start.
+    assign row_write_next = rst_n && ((can_start && !eng_skip) || (eng_busy && !suppress && (eng_row < 4'd8)));
+    assign row_index_next = can_start ? 3'd0 : eng_row[2:0];
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            row_write     <= 1'b0;
             running_write <= 1'b0;
             push_delayed  <= 1'b0;
         end else begin
-            row_write     <= (can_start && !eng_skip) || (eng_busy && !suppress && (eng_row < 4'd8));
             running_write <= eng_busy && row_final;
             push_delayed  <= push;
         end
     end
 
     always_ff @(posedge clk) begin
-        row_slot   <= write_ptr;
-        row_index  <= can_start ? 3'd0 : eng_row[2:0];
         row_value  <= can_start ? first_start : step_next;
         running_cb <= eng_cb;
         push_base  <= eng_base;
