@@ -249,16 +249,45 @@ module llrc_block_ctrl (
     // ------------------------------------------------------------------------
     // Derived geometry
     // ------------------------------------------------------------------------
+    // The filler start and the non-filler length are formed from a lead copy
+    // of their fields and registered with the descriptor copy, so that the
+    // tile copies take them from a register one cycle later. The lead copy
+    // loads while the synchronized start request is up, which is at least
+    // one cycle before the start is taken, and the fabric holds the words
+    // until it sees the acknowledge.
+    logic        lead_clk;
+    logic        lead_graph;
+    logic [8:0]  lead_zc;
+    logic [14:0] lead_ncb;
+    logic [13:0] lead_filler;
+    logic [14:0] lead_systematic_end;
     logic        derive_clk;
     logic [14:0] systematic_end;
-    logic [14:0] start_of_filler;
-    logic [14:0] non_filler_length;
     logic [5:0]  slot_total;
 
-    assign systematic_end    = base_graph ? (15'(zc) << 3) : ((15'(zc) << 4) + (15'(zc) << 2));
-    assign start_of_filler   = systematic_end - 15'(filler);
-    assign non_filler_length = ncb - 15'(filler);
-    assign slot_total        = 6'(({3'd0, slots_last} + 6'd1) * ({3'd0, transmissions_last} + 6'd1));
+    llrc_clock_gate u_lead_gate (
+        .clk         (clk),
+        .enable      (start_seen),
+        .test_enable (scan_en),
+        .clk_gated   (lead_clk)
+    );
+
+    always_ff @(posedge lead_clk) begin
+        lead_graph  <= mode_word[4];
+        lead_zc     <= lift_word[8:0];
+        lead_ncb    <= lift_word[30:16];
+        lead_filler <= filler_word;
+    end
+
+    assign lead_systematic_end = lead_graph ? (15'(lead_zc) << 3) : ((15'(lead_zc) << 4) + (15'(lead_zc) << 2));
+
+    always_ff @(posedge copy_clk) begin
+        filler_start <= lead_systematic_end - 15'(lead_filler);
+        length       <= lead_ncb - 15'(lead_filler);
+    end
+
+    assign systematic_end = base_graph ? (15'(zc) << 3) : ((15'(zc) << 4) + (15'(zc) << 2));
+    assign slot_total     = 6'(({3'd0, slots_last} + 6'd1) * ({3'd0, transmissions_last} + 6'd1));
 
     llrc_clock_gate u_derive_gate (
         .clk         (clk),
@@ -271,12 +300,6 @@ module llrc_block_ctrl (
         filler_end      <= systematic_end;
         cb_words        <= 10'((16'(ncb) + 16'd63) >> 6);
         slot_last_index <= slot_total - 6'd1;
-    end
-
-    (* keep *)
-    always_ff @(posedge derive_clk) begin
-        filler_start <= start_of_filler;
-        length       <= non_filler_length;
     end
 
     // ------------------------------------------------------------------------
@@ -294,8 +317,8 @@ module llrc_block_ctrl (
 
         (* keep *)
         always_ff @(posedge derive_clk) begin
-            tile_filler_start[15*t +: 15] <= start_of_filler;
-            tile_length[15*t +: 15]       <= non_filler_length;
+            tile_filler_start[15*t +: 15] <= filler_start;
+            tile_length[15*t +: 15]       <= length;
         end
 
         (* keep *)

@@ -137,9 +137,29 @@ module llrc_segment (
         end
     end
 
+    // The mapped start is registered before it is written, so the filler
+    // compares do not drive the table's enables. The last write lands at the
+    // edge at which setup_done rises.
+    logic        k0_write;
+    logic [1:0]  k0_index;
+    logic [14:0] k0_value;
+
     always_ff @(posedge clk) begin
-        if (k0_store) begin
-            q0_table[k0_rv] <= k0_mapped;
+        if (!rst_n) begin
+            k0_write <= 1'b0;
+        end else begin
+            k0_write <= k0_store;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        k0_index <= k0_rv;
+        k0_value <= k0_mapped;
+    end
+
+    always_ff @(posedge clk) begin
+        if (k0_write) begin
+            q0_table[k0_index] <= k0_value;
         end
     end
 
