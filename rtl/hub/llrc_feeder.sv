@@ -368,18 +368,19 @@ module llrc_feeder (
     end
 
     // ========================================================================
-    // Output buffer and output register
+    // Output buffer and output registers
     // ========================================================================
     // Every issued beat holds a credit until it leaves the port. The beat
-    // register, the five buffer entries and the output register take all
-    // beats in flight, so ldpc_ready may fall in any cycle. The beat register
-    // holds only while the buffer is full, and no credit is left then for a
-    // beat behind it. The buffer pointers are one-hot rings.
+    // register, the four buffer entries and the two output registers take
+    // all beats in flight, so ldpc_ready may fall in any cycle. The beat
+    // register holds only while the buffer is full, and no beat can reach it
+    // then from behind. The buffer pointers are one-hot rings.
     //
-    // The output register drives the port directly, to keep the port budget
-    // free of logic. It loads the buffer head, or the beat while the buffer
-    // is empty.
-    localparam int ENTRIES = CREDITS - 2;
+    // One output register presents its beat on the port while the other
+    // takes the next one, and a select register picks the register that
+    // drives ldpc_llr. Loads depend on registers alone, so ldpc_ready steers
+    // only the select, ldpc_valid, ldpc_last and the credit return.
+    localparam int ENTRIES = CREDITS - 3;
 
     logic [383:0]       entry_llr  [ENTRIES];
     logic               entry_last [ENTRIES];
@@ -388,7 +389,8 @@ module llrc_feeder (
     logic [2:0]         entry_count;
     logic               buffer_any;
     logic               buffer_room;
-    logic               output_free;
+    logic               spare;
+    logic               output_room;
     logic               output_load;
     logic               bypass;
     logic               push;
@@ -396,10 +398,10 @@ module llrc_feeder (
 
     assign buffer_any  = (entry_count != 3'd0);
     assign buffer_room = (entry_count != 3'(ENTRIES));
-    assign output_free = !ldpc_valid || depart;
-    assign output_load = output_free && (buffer_any || beat_valid);
-    assign bypass      = output_free && !buffer_any && beat_valid;
-    assign pop         = output_free && buffer_any;
+    assign output_room = !ldpc_valid || !spare;
+    assign output_load = output_room && (buffer_any || beat_valid);
+    assign bypass      = output_room && !buffer_any && beat_valid;
+    assign pop         = output_room && buffer_any;
     assign push        = beat_valid && !bypass && buffer_room;
 
     always_ff @(posedge clk) begin
@@ -410,21 +412,14 @@ module llrc_feeder (
         end
     end
 
-    // An entry's clock gate opens from registers alone, for every beat that
-    // may be pushed, because ldpc_ready arrives too late for a gate enable.
-    // A beat that bypasses instead is written into the free entry at the
-    // write ring and never read from there.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic         entry_clk;
-        logic         entry_open;
         logic [383:0] entry_value;
         logic         entry_end;
 
-        assign entry_open = beat_valid && buffer_room && (buffer_any || ldpc_valid) && write_ring[i];
-
         llrc_clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (entry_open),
+            .enable      (push && write_ring[i]),
             .test_enable (scan_en),
             .clk_gated   (entry_clk)
         );
@@ -455,7 +450,7 @@ module llrc_feeder (
     end
 
     // ------------------------------------------------------------------------
-    // Output register
+    // Next beat
     // ------------------------------------------------------------------------
     // The source of the next load is decoded one cycle ahead into a one-hot
     // select, so the 384 multiplexers see a register behind their buffer
@@ -466,8 +461,6 @@ module llrc_feeder (
     logic [ENTRIES-1:0] read_next;
     logic [ENTRIES:0]   source_next;
     logic [ENTRIES:0]   source;
-    logic               output_clk;
-    logic               output_open;
     logic [383:0]       next_llr;
     logic               next_last;
 
@@ -501,32 +494,83 @@ module llrc_feeder (
         end
     end
 
-    // The gate opens from registers whenever a beat is there to load, and
-    // ldpc_ready decides at the data input whether the register loads or
-    // holds, so that the port does not drive a gate enable.
-    assign output_open = buffer_any || beat_valid;
+    // ------------------------------------------------------------------------
+    // Output registers
+    // ------------------------------------------------------------------------
+    // Register shown holds the beat on the port while ldpc_valid is high,
+    // and the other one is full while spare is high. A beat loads into the
+    // shown register when the port is empty, else into the other one.
+    logic         shown;
+    logic [7:0]   shown_word;
+    logic [383:0] held_llr  [2];
+    logic         held_last [2];
+    logic         other_last;
 
-    llrc_clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (output_open),
-        .test_enable (scan_en),
-        .clk_gated   (output_clk)
-    );
+    assign other_last = shown ? held_last[0] : held_last[1];
 
-    always_ff @(posedge output_clk) begin
-        if (output_free) begin
-            ldpc_llr <= next_llr;
+    for (genvar k = 0; k < 2; k++) begin : g_output
+        logic         held_clk;
+        logic         held_load;
+        logic [383:0] held_value;
+        logic         held_end;
+
+        assign held_load = output_load && ((ldpc_valid ? !shown : shown) == 1'(k));
+
+        llrc_clock_gate u_held_gate (
+            .clk         (clk),
+            .enable      (held_load),
+            .test_enable (scan_en),
+            .clk_gated   (held_clk)
+        );
+
+        always_ff @(posedge held_clk) begin
+            held_value <= next_llr;
+            held_end   <= next_last;
         end
+
+        assign held_llr[k]  = held_value;
+        assign held_last[k] = held_end;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ldpc_valid <= 1'b0;
             ldpc_last  <= 1'b0;
-        end else if (output_free) begin
+            spare      <= 1'b0;
+        end else if (depart) begin
+            ldpc_valid <= spare || output_load;
+            ldpc_last  <= spare ? other_last : (output_load && next_last);
+            spare      <= 1'b0;
+        end else if (ldpc_valid) begin
+            spare <= spare || output_load;
+        end else begin
             ldpc_valid <= output_load;
             ldpc_last  <= output_load && next_last;
         end
+    end
+
+    // The select has one copy per output word, each by its 48 pins, and a
+    // copy of its own for the load decode.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            shown <= 1'b0;
+        end else begin
+            shown <= shown != depart;
+        end
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_word
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                shown_word[k] <= 1'b0;
+            end else begin
+                shown_word[k] <= shown != depart;
+            end
+        end
+
+        assign ldpc_llr[48*k +: 48] = shown_word[k] ? held_llr[1][48*k +: 48] : held_llr[0][48*k +: 48];
     end
 
 endmodule
