@@ -464,7 +464,6 @@ module llrc_segment (
     logic        running_write;
     logic [3:0]  running_cb;
 
-    assign row_count  = {1'b0, qm_code, 1'b0} + 4'd2;
     assign rv_now     = rv_order[2*tx_index[1:0] +: 2];
     assign step_sum   = {1'b0, eng_acc} + {1'b0, stride};
     assign step_wrap  = {1'b0, eng_acc} + stride_wrap;
@@ -537,6 +536,11 @@ module llrc_segment (
                 end
             end
         end
+    end
+
+    // The row count follows qm_code a cycle late, long before the first row
+    always_ff @(posedge clk) begin
+        row_count <= {1'b0, qm_code, 1'b0} + 4'd2;
     end
 
     always_ff @(posedge clk) begin
