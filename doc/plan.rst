@@ -349,12 +349,27 @@ logic between the register and the pin, so that the register can be placed by
 the tile. Fields that every tile takes, such as the descriptor, the segment
 fields on ``st_`` and the read address, are therefore held in eight equal
 copies, which synthesis must keep apart. The exception is ``cfg_ncb``, which
-the tile does not read and which comes from the hub's own copy. The row starts
-on ``st_start`` are the head entry of the hub's row-start queue. The tile
+the tile does not read and which comes from the hub's own copy. The tile
 outputs that feed hub logic across the die, the popped word on ``rq_`` and the
 read data, are registered at the hub's edge before any logic. The request view
 (``rq_valid``, ``rq_tile``, ``rq_end``) enters the arbiters in the same cycle,
 because the loop of section 5.2 has no cycle to spare.
+
+The row starts on ``st_start`` are the head entry of the hub's two-entry
+row-start queue, held in registers by each tile. The queue decides one cycle
+ahead, from its own next state and the next cycle's reset, whether head and
+tail swap and which of them a row start is written to, and registers that
+decision by each row. A head register therefore sees only local selects and
+the row start, which is one register in the hub.
+
+The filler start and the non-filler length that ``cfg_fstart`` and
+``cfg_len`` carry are formed from a lead copy of their descriptor fields,
+which loads while the synchronized start request is up, at least one cycle
+before the start is taken. They are registered in the hub with the descriptor
+copy, and the tile copies load from those registers one cycle later, at the
+edge at which ``cfg_clear`` rises. The fabric holds the descriptor
+words until it sees the acknowledge, so the lead copy holds the words that the
+descriptor copy takes.
 
 A beat accepted in cycle ``n`` thus reaches the stream engines in cycle
 ``n + 10`` and has its words in the FIFO by cycle ``n + 14``. The almost-full
@@ -468,7 +483,7 @@ Edge   Where   Step
 3      tile    macro read
 4      tile    saturated data registered, ``rd_data`` in cycle 4
 5      hub     read data registered at the hub's edge, lane fill decoded
-6      hub     rotation and fill into the output register, ``ldpc_valid`` high in cycle 6
+6      hub     rotation and fill into an output register, ``ldpc_valid`` high in cycle 6
 =====  ======  ===========================================================================
 
 A grant registered at edge ``e`` reads its macro at edge ``e+6``, and a group
@@ -487,23 +502,31 @@ assertion in the tile flags it as a design error.
 5.5 Output backpressure
 -----------------------
 
-The output beats are held in a skid buffer of five entries in front of the
-output register, which drives ``ldpc_llr``, ``ldpc_valid`` and ``ldpc_last``
-straight from flops and takes a beat directly when the buffer is empty. The
-feeder issues a group address only against a credit. Seven credits cover the
-beats in flight between the address register and the output, and a credit
-returns one cycle after its beat leaves, from a registered copy of the
-departure, so that ``ldpc_ready`` drives no logic of the address side and the
-readout still moves one beat per cycle. ``ldpc_ready`` can therefore fall in
-any cycle without losing or repeating a beat.
+The output beats are held in a skid buffer of four entries in front of two
+output registers. One output register presents its beat on ``ldpc_llr``
+while the other takes the next beat, and a select register, held in one copy
+by each group of 48 pins, picks between them. ``ldpc_valid`` and
+``ldpc_last`` come straight from flops. A beat loads into the presenting
+register when the port is empty, else into the other one, and it comes from
+the beat register directly when the buffer is empty. The loads depend on
+registers alone, so ``ldpc_ready`` steers only the select copies,
+``ldpc_valid``, ``ldpc_last``, the flag of the second register and the credit
+return, and not the 384 output bits. When the presenting beat is taken, the
+select moves to the other register at that edge, so the readout still moves
+one beat per cycle and the port behaves as if one register held the beat.
 
-No clock gate takes its enable from a port. The output register's gate opens
-whenever a beat is waiting, and ``ldpc_ready`` selects between loading and
-holding at the register's data input. A buffer entry's gate opens for every
-beat that may be pushed, and a beat that bypasses the buffer is then also
-written into the free entry, where it is never read. The symbol input
-register's gate opens on ``sym_ready``, and its data is read only after a
-beat has been taken.
+The feeder issues a group address only against a credit. Seven credits cover
+the beats in flight between the address register and the port, which the beat
+register, the four entries and the two output registers can all hold. A
+credit returns one cycle after its beat leaves, from a registered copy of the
+departure, so that ``ldpc_ready`` drives no logic of the address side.
+``ldpc_ready`` can therefore fall in any cycle without losing or repeating a
+beat.
+
+No clock gate takes its enable from a port. The gates of the output
+registers and of the buffer entries open only for a load, which the
+registers decide. The symbol input register's gate opens on ``sym_ready``,
+and its data is read only after a beat has been taken.
 
 6 Clocks, resets and modes
 ==========================
@@ -666,9 +689,11 @@ against the placed databases.
    613.968 x 225 um (revision A) and 613.968 x 207 um (revision B). The routed
    tile of run T6 reaches 53.38%. The hub RTL is not frozen. Its tile edge
    registers (section 5) removed the tile-to-hub misses of run R2, but two
-   hub paths that load registers by every tile in one cycle still miss the
-   period on global-route parasitics (run R4). Later tile RTL changes need
-   a reason from a report, a review or a failing test.
+   hub paths that loaded registers by every tile in one cycle missed the
+   period on global-route parasitics (run R4). Those decisions are now
+   registered a cycle ahead (section 5.1), which no layout run has checked
+   yet. Later tile RTL changes need a reason from a report, a review or a
+   failing test.
 
 7.1 Tile
 --------
