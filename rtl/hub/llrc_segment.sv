@@ -310,7 +310,7 @@ module llrc_segment (
     logic         advance;
     logic         pop_tag;
     logic [1:0]   drop_count;
-    logic         drop;
+    logic         dropping;
     logic         push;
     logic         push_delayed;
     logic         row_write_next;
@@ -319,16 +319,18 @@ module llrc_segment (
     logic [8:0]   push_base;
     logic         push_tag;
 
-    // Drops remove the row starts of code blocks that an early sym_last left
-    // without beats. The pipeline is empty then, so nothing pops meanwhile.
-    assign drop      = (drop_count != 2'd0) && (desc_count != 2'd0) && (queue_tag[read_ptr] == pop_tag);
-    assign advance   = desc_pop || drop;
+    assign advance   = desc_pop || dropping;
     assign read_next = rst_n && (read_ptr != advance);
 
     // The swap and the row writes of the next cycle are formed from the
     // queue's next state and registered by each row, so that a head row's
     // register sees only local selects and the row value. The next state
     // includes the next cycle's reset, which moves read_ptr as well.
+    //
+    // Drops remove the row starts of code blocks that an early sym_last left
+    // without beats. The pipeline is empty then, so nothing pops meanwhile.
+    // The drop is also decided a cycle ahead, to keep it out of the queue's
+    // next state.
     logic [1:0] count_after;
     logic [1:0] drops_after;
     logic       pop_tag_after;
@@ -364,6 +366,7 @@ module llrc_segment (
     assign base_push_after = rst_n && push && (write_ptr_after == read_after);
 
     always_ff @(posedge clk) begin
+        dropping   <= drop_after;
         desc_count <= count_after;
         drop_count <= drops_after;
         pop_tag    <= pop_tag_after;
