@@ -497,9 +497,10 @@ module llrc_feeder (
     // ------------------------------------------------------------------------
     // Output registers
     // ------------------------------------------------------------------------
-    // Register shown holds the beat on the port while ldpc_valid is high,
-    // and the other one is full while spare is high. A beat loads into the
-    // shown register when the port is empty, else into the other one.
+    // The register that shown names holds the beat on the port while
+    // ldpc_valid is high, and the other one holds the next beat while spare
+    // is high. A beat loads into the shown register when the port is empty,
+    // else into the other one.
     logic         shown;
     logic [7:0]   shown_word;
     logic [383:0] held_llr  [2];
