@@ -93,7 +93,7 @@ M7    5b3081c      ``signoff run signoff/llrc_tile.toml --only mutants    24 of 
                    -j 4``                                                 (20 caught by the edges run), see
                                                                           ``bench-m7-tile-mutants.rst``
 M8    689666b      hub's second timing pass: ``--only                     12 runs pass, 4,478 LLRs per 100 cycles, 6 cycles,
-                   lock,design,bench``, ``--only mutants`` (top),         28 of 30 caught, tile pins identical to 34e4c20's
+                   lock,design,bench``, ``--only mutants`` (top),         28 of 30 caught, tile pins identical to bd2e82f's
                    tile-pin trace of every bench run                      in every run and cycle
 C3    689666b      ``.ci/run`` from a clean clone, eight threads          CI PASS in 12 min 28 s, top coverage 99.15% of
                                                                           lines and 97.82% of branches
