@@ -52,6 +52,11 @@ R4   c5deba6  top A  7_grt            -33.5     -1,819    0.2        0         \
 R4   c5deba6  top B  5_place          -76.2     -1,384    -4.7       \-        \-   6,503
 R4   c5deba6  top B  6_cts            -27.8     -123      7.2        \-        \-   7,267
 R4   c5deba6  top B  7_grt            -14.6     -419      -0.4       0         \-   7,445
+R4   c5deba6  top A  8_route          \-        \-        \-         \-        1    \-     ``top-r4-hub-edge-registers.rst``
+R4   c5deba6  top A  sign-off         -67.9     -5,676    -21.4      \-        1    7,221
+R5   689666b  top A  5_place          -16.3     -56       -7.0       \-        \-   6,524
+R5   689666b  top A  6_cts            +0.3      0         -21.3      \-        \-   7,261
+R5   689666b  top A  7_grt            -19.6     -214      -9.8       0         \-   7,406
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -95,6 +100,8 @@ M7    5b3081c      ``signoff run signoff/llrc_tile.toml --only mutants    24 of 
 M8    689666b      hub's second timing pass: ``--only                     12 runs pass, 4,478 LLRs per 100 cycles, 6 cycles,
                    lock,design,bench``, ``--only mutants`` (top),         28 of 30 caught, tile pins identical to bd2e82f's
                    tile-pin trace of every bench run                      in every run and cycle
+K3    R4 top A     top A's targets, supply sources, reset check, scan     targets, sources, reset check and scan (17 chains)
+                   shift, flat timing                                     pass, flat setup -230.4 ps, hold -40.5 ps
 C3    689666b      ``.ci/run`` from a clean clone, eight threads          CI PASS in 12 min 28 s, top coverage 99.15% of
                                                                           lines and 97.82% of branches
 ====  ===========  =====================================================  ===================================================
