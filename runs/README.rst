@@ -104,6 +104,7 @@ K3    R4 top A     top A's targets, supply sources, reset check, scan     target
                    shift, flat timing                                     pass, flat setup -230.4 ps, hold -40.5 ps
 C3    689666b      ``.ci/run`` from a clean clone, eight threads          CI PASS in 12 min 28 s, top coverage 99.15% of
                                                                           lines and 97.82% of branches
+C4    3054819      ``.ci/run`` from a clean clone, eight threads          CI PASS in 10 min 45 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
