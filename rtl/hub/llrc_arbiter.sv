@@ -18,7 +18,7 @@ module llrc_arbiter (
     // loop.
     logic [7:0] last;
     logic [7:0] above;
-    logic [7:0] ahead [8];
+    logic [7:0] ahead [7:0];
 
     always_comb begin
         for (int j = 0; j < 8; j++) begin

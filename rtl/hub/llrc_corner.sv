@@ -47,12 +47,12 @@ module llrc_corner (
     // adds one more. Six stages bring the beat to the st_ register.
     localparam int DELAY = 6;
 
-    logic       delay_valid [DELAY];
-    logic [7:0] delay_lanes [DELAY];
-    logic [7:0] delay_mask  [DELAY];
-    logic       delay_first [DELAY];
-    logic       delay_last  [DELAY];
-    logic       delay_ends  [DELAY];
+    logic       delay_valid [DELAY-1:0];
+    logic [7:0] delay_lanes [DELAY-1:0];
+    logic [7:0] delay_mask  [DELAY-1:0];
+    logic       delay_first [DELAY-1:0];
+    logic       delay_last  [DELAY-1:0];
+    logic       delay_ends  [DELAY-1:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -240,7 +240,7 @@ module llrc_feeder (
     localparam int TAG_DELAY = 3;
 
     logic [TAG_WIDTH-1:0] tag_new;
-    logic [TAG_WIDTH-1:0] tag_pipe [TAG_DELAY];
+    logic [TAG_WIDTH-1:0] tag_pipe [TAG_DELAY-1:0];
 
     assign tag_new = {issue,
                       issue_zero || group_final,
@@ -313,7 +313,7 @@ module llrc_feeder (
     logic         beat_valid;
     logic         beat_last;
     logic [383:0] beat_data;
-    logic [7:0]   beat_select [8];
+    logic [7:0]   beat_select [7:0];
     logic [63:0]  beat_zero_lane;
     logic [63:0]  beat_filler_lane;
 
@@ -382,8 +382,8 @@ module llrc_feeder (
     // only the select, ldpc_valid, ldpc_last and the credit return.
     localparam int ENTRIES = CREDITS - 3;
 
-    logic [383:0]       entry_llr  [ENTRIES];
-    logic               entry_last [ENTRIES];
+    logic [383:0]       entry_llr  [ENTRIES-1:0];
+    logic               entry_last [ENTRIES-1:0];
     logic [ENTRIES-1:0] write_ring;
     logic [ENTRIES-1:0] read_ring;
     logic [2:0]         entry_count;
@@ -503,8 +503,8 @@ module llrc_feeder (
     // else into the other one.
     logic         shown;
     logic [7:0]   shown_word;
-    logic [383:0] held_llr  [2];
-    logic         held_last [2];
+    logic [383:0] held_llr  [1:0];
+    logic         held_last [1:0];
     logic         other_last;
 
     assign other_last = shown ? held_last[0] : held_last[1];

@@ -167,7 +167,7 @@ module llrc_regs (
     logic [13:0] cfg_filler;
     logic [7:0]  cfg_rv;
     logic [30:0] cfg_scramble;
-    logic [16:0] cfg_symbols [16];
+    logic [16:0] cfg_symbols [15:0];
 
     // One clock gate per descriptor register
     localparam int GROUPS = 21;

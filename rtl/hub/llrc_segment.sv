@@ -61,7 +61,7 @@ module llrc_segment (
     logic [21:0] k0_divisor;
     logic [14:0] k0_addend;
     logic [14:0] k0_acc;
-    logic [14:0] q0_table [1:3];
+    logic [14:0] q0_table [3:1];
     logic [14:0] k0_mapped;
     logic        k0_multiply;
     logic        k0_divide;
@@ -170,8 +170,8 @@ module llrc_segment (
     // quotient has at most 13 bits and seven cycles cover it. The remainder
     // stays below four times mod_divisor, so the three multiples are tried
     // side by side and the largest that fits is taken.
-    logic [14:0] stride_table [16];
-    logic [16:0] symbol_table [16];
+    logic [14:0] stride_table [15:0];
+    logic [16:0] symbol_table [15:0];
     logic        mod_busy;
     logic [3:0]  mod_index;
     logic [2:0]  mod_step;
@@ -193,6 +193,10 @@ module llrc_segment (
         end
     end
 
+    // Twice the divisor is the divisor shifted: its lowest bit is 0 after at
+    // most six shifts of a divisor whose twelve lowest bits load as 0. A
+    // register of its own was merged into the divisor's by synthesis.
+    assign mod_double     = {mod_divisor, 1'b0};
     assign mod_less_one   = {13'd0, mod_rem} - {3'd0, mod_divisor};
     assign mod_less_two   = {13'd0, mod_rem} - {2'd0, mod_double};
     assign mod_less_three = {13'd0, mod_rem} - {1'd0, mod_triple};
@@ -234,11 +238,9 @@ module llrc_segment (
     always_ff @(posedge clk) begin
         if (setup_start || (mod_busy && (mod_step == 3'd6))) begin
             mod_divisor <= {length, 12'd0};
-            mod_double  <= {length, 13'd0};
             mod_triple  <= {1'b0, length, 13'd0} + {2'd0, length, 12'd0};
         end else if (mod_busy) begin
             mod_divisor <= mod_divisor >> 2;
-            mod_double  <= mod_double >> 2;
             mod_triple  <= mod_triple >> 2;
         end
     end
@@ -300,10 +302,10 @@ module llrc_segment (
     // is the entry of slot read_ptr. Whenever read_ptr moves, reset included,
     // head and tail swap, and a row write goes to the head when its slot is
     // the one that read_ptr selects after the edge.
-    logic [14:0]  head_rows  [8];
-    logic [14:0]  tail_rows  [8];
-    logic [8:0]   queue_base [2];
-    logic         queue_tag  [2];
+    logic [14:0]  head_rows  [7:0];
+    logic [14:0]  tail_rows  [7:0];
+    logic [8:0]   queue_base [1:0];
+    logic         queue_tag  [1:0];
     logic         write_ptr;
     logic         read_ptr;
     logic         read_next;
@@ -334,7 +336,7 @@ module llrc_segment (
     logic [1:0] count_after;
     logic [1:0] drops_after;
     logic       pop_tag_after;
-    logic       tag_after [2];
+    logic       tag_after [1:0];
     logic       drop_after;
     logic       read_after;
     logic       swap_after;
@@ -449,7 +451,7 @@ module llrc_segment (
     logic        eng_tag;
     logic [14:0] eng_acc;
     logic [8:0]  eng_base;
-    logic [14:0] running_start [16];
+    logic [14:0] running_start [15:0];
     logic [3:0]  row_count;
     logic [1:0]  rv_now;
     logic [14:0] first_start;

@@ -180,7 +180,7 @@ module llrc_sym_in (
 
     // Symbols of the following code block, one cycle behind cb_index. A code
     // block change is always at least seven beats after the previous one.
-    logic [16:0] symbol_table [16];
+    logic [16:0] symbol_table [15:0];
 
     always_comb begin
         for (int r = 0; r < 16; r++) begin

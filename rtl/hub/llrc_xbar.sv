@@ -49,15 +49,15 @@ module llrc_xbar (
     // select, one destination decode per source and the arbiter. The
     // read-port hold comes from a lookup in the feeder and is applied at the
     // grants, late in the cycle.
-    logic [7:0] grant_next [8];
-    logic [7:0] grant      [8];
-    logic [7:0] request    [8];
+    logic [7:0] grant_next [7:0];
+    logic [7:0] grant      [7:0];
+    logic [7:0] request    [7:0];
     logic [7:0] pop_next;
     logic [7:0] popped;
     logic [7:0] pop_before;
-    logic [7:0] select     [3];
+    logic [7:0] select     [2:0];
     logic [7:0] head_valid;
-    logic [2:0] head_tile  [8];
+    logic [2:0] head_tile  [7:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -142,9 +142,9 @@ module llrc_xbar (
     // rq_pop goes to the tiles and popped stays in the hub. They are equal,
     // and synthesis must not merge them, so that each tile's pop can be
     // placed by the tile.
-    logic [7:0] grant_mid    [8];
-    logic [7:0] grant_word   [8];
-    logic [7:0] grant_source [8];
+    logic [7:0] grant_mid    [7:0];
+    logic [7:0] grant_word   [7:0];
+    logic [7:0] grant_source [7:0];
     logic [2:0] grant_history;
 
     (* keep *)
@@ -195,9 +195,9 @@ module llrc_xbar (
     // at the hub's edge by its source tile, and switched to its destination
     // in the cycle after.
     logic [7:0]  pop_word;
-    logic [47:0] source_data [8];
-    logic [7:0]  source_mask [8];
-    logic [8:0]  source_addr [8];
+    logic [47:0] source_data [7:0];
+    logic [7:0]  source_mask [7:0];
+    logic [8:0]  source_addr [7:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -282,7 +282,7 @@ module llrc_xbar (
     // last word and that word has passed the bank write, seven cycles later.
     localparam int WRITE_DELAY = 7;
 
-    logic [7:0] end_delay [WRITE_DELAY];
+    logic [7:0] end_delay [WRITE_DELAY-1:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -305,7 +305,7 @@ module llrc_xbar (
     logic        head_ends_slot;
     logic [7:0]  row_active;
     logic [7:0]  row_ready;
-    logic [5:0]  ends_waiting [8];
+    logic [5:0]  ends_waiting [7:0];
     logic        complete;
 
     always_comb begin
