@@ -144,7 +144,13 @@ $(BUILD)/tile/views/llrc_tile_%.lib: $(BUILD)/tile/views.hash
 
 $(BUILD)/tile/views/llrc_tile.lef: $(BUILD)/tile/views/llrc_tile_typical.lib
 
-tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/tile/views/llrc_tile_$(corner).lib) $(BUILD)/tile/views/llrc_tile.lef
+# The netlist without physical-only cells, the tile's model in the top's
+# gate-level simulation
+$(BUILD)/tile/views/llrc_tile_sim.v: $(BUILD)/tile/views/llrc_tile_typical.lib scripts/sim_netlist.py
+	@$(PYTHON) scripts/sim_netlist.py $(BUILD)/tile/views/llrc_tile.v $@
+
+tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/tile/views/llrc_tile_$(corner).lib) $(BUILD)/tile/views/llrc_tile.lef \
+    $(BUILD)/tile/views/llrc_tile_sim.v
 .PHONY: tile-views
 
 # ----------------------------------------------------------------------------

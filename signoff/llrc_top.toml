@@ -39,11 +39,15 @@ sdc  = ["flow/sdc/llrc_top.shift.sdc"]
 name  = "fakeregfile_128x64"
 model = ["rtl/common/fakeregfile_128x64.v"]
 
+# The tile is simulated from its final netlist (scripts/sim_netlist.py drops
+# the physical-only cells), as laid out: its RTL's assertions would judge
+# its registers at the first edge, before any reset has reached them.
 [[macro]]
-name = "llrc_tile"
-lef  = "$tile_views/llrc_tile.lef"
-gds  = "$tile_gds"
-lib  = { slow = "$tile_views/llrc_tile_slow.lib", typical = "$tile_views/llrc_tile_typical.lib", fast = "$tile_views/llrc_tile_fast.lib" }
+name  = "llrc_tile"
+lef   = "$tile_views/llrc_tile.lef"
+gds   = "$tile_gds"
+model = ["$tile_views/llrc_tile_sim.v"]
+lib   = { slow = "$tile_views/llrc_tile_slow.lib", typical = "$tile_views/llrc_tile_typical.lib", fast = "$tile_views/llrc_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
