@@ -32,6 +32,11 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 
+# Buffers every 60 um along the tree's long branches brought the registers on
+# port paths from 46 to 8 outside 47 ps of the hub's mean arrival, on run
+# R5's placement (runs X1 to X5)
+set clock_buffer_distance  60
+
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 clock_tree_synthesis \
     -root_buf                     $clock_root_buffer \
@@ -39,6 +44,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size         $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers     $clock_buffer_distance \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------

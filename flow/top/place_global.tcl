@@ -93,7 +93,7 @@ proc scan_input_net {port_name buffer_master row} {
             return [[scan_output_term [$term getInst]] getNet]
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_in_buffer_$port_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_in_buffer_[string map {[ _ ] {}} $port_name]]
     set output [odb::dbNet_create $block scan_in_net_[string map {[ _ ] {}} $port_name]]
     [scan_input_term $buffer] connect $net
     [scan_output_term $buffer] connect $output

@@ -50,24 +50,36 @@ global_route \
 # nets that repair changes are estimated from placement. The incremental
 # router also stopped with GRT-0229 after repair in run R1, so the repaired
 # design is routed again from the start.
-estimate_parasitics -global_routing -spef_file $build_dir/7_grt.routed.spef
-stage_read_sdc
-stage_report 7_grt.routed
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/7_grt.routed_$corner.spef
-}
-stage_read_sdc
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-
+#
+# That second route moved nets that repair had already buffered: run R4
+# showed the same slew misses (849 ps at a corner register) after it as
+# before repair. A second round of repair on the second route's parasitics,
+# and a third route, follow.
+#
 # Hold repair on placement parasitics left -50 ps of hold and 86 ps more
 # setup miss after the route (run R2), so it stays on the routed ones.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin $hold_margin -verbose
-kit_dont_use
-detailed_placement
-global_route -resistance_aware -congestion_report_file $report_dir/7_grt.congestion_final.rpt -verbose
+proc routed_repair {name} {
+    estimate_parasitics -global_routing -spef_file $::build_dir/7_grt.$name.spef
+    stage_read_sdc
+    stage_report 7_grt.$name
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/7_grt.${name}_$corner.spef
+    }
+    stage_read_sdc
+
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+    repair_timing -hold -hold_margin $::hold_margin -verbose
+    kit_dont_use
+    detailed_placement
+
+    global_route -resistance_aware -congestion_report_file $::report_dir/7_grt.congestion_$name.rpt -verbose
+}
+
+routed_repair routed
+routed_repair rerouted
 global_connect
 
 write_guides $build_dir/7_grt.guide

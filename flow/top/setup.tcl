@@ -120,5 +120,8 @@ set min_clock_layer  M4
 # ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
-set setup_margin      0
-set hold_margin      10
+# Run R4 lost 34 ps of setup slack (-33.5 to -67.9 ps) and 21.6 ps of fast-
+# corner hold slack (+0.2 to -21.4 ps) from the global route to the
+# detailed route, so repair aims that far above zero.
+set setup_margin     25
+set hold_margin      20
