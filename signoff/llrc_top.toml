@@ -54,6 +54,33 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "core reset, asynchronous at the pin, two-stage synchronizer"
 
+# Handshakes and status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["start_request_reg", "release_request_reg"]
+reason = "each request is a level held until its acknowledge is seen and enters the core through a two-stage synchronizer (Plan, section 6.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["start_ack_reg", "release_ack_reg", "core_rst_n_reg", "status_active_reg", "status_received_reg", "status_length_error_reg", "status_bad_request_reg"]
+reason = "every core level read by the fabric has a two-stage synchronizer of its own (Interface, section 2.4)"
+
+# Descriptor copy
+[[crossing]]
+scheme = "qualified"
+from   = ["mode_word[*]_reg", "lift_word[*]_reg", "u_regs.cfg_bg_reg", "filler_word[*]_reg", "rv_word[*]_reg", "scramble_word[*]_reg", "symbols_word[*]_reg"]
+reason = "the core copies the descriptors only at the synchronized start, and the fabric refuses or holds every descriptor write until that handshake has closed (Interface, section 3)"
+
+# The tile's timing model checks its scan inputs against clk, so the untimed
+# scan_in ports appear to enter the core domain in functional mode. The scan
+# muxes inside the tile take them only with scan_en high.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+modes  = ["func"]
+reason = "scan shift path into each tile's first chain flop, which takes its scan input only in shift mode (Plan, section 6.4)"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -62,3 +89,26 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[31]"]
+reason = "no register field reaches bit 31 and the ID value has it clear, so that bit always reads 0 (Interface, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot"]
+reason = "bursts are taken as single transfers, and the burst type and protection are ignored (Interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer is taken on htrans[1] alone, so sequential and non-sequential transfers are served alike (Interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[31]"]
+reason = "no register field reaches bit 31, and reserved bits ignore writes (Interface, section 2)"
