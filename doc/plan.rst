@@ -640,12 +640,16 @@ pin in test.
 
 Every register is a scan flop with synchronous reset. The tile has two chains
 (``scan_in[1:0]`` to ``scan_out[1:0]``). The top has the seventeen chains listed
-below, and ``scan_out`` is tied low in the RTL and stitched by the flow.
+below, and ``scan_out`` is tied low in the RTL and stitched by the flow. Each
+core-clock chain enters its tile first, straight from ``scan_in``, as the RTL
+wires it. A hub segment ahead of the tile would drive a tile input that the
+RTL does not have, which the comparison of the layout with the RTL counts
+against the tile's inputs.
 
 ==========  ========  ==================================================
 Chain       Domain    Content
 ==========  ========  ==================================================
-0 to 15     ``clk``   hub segment ``k``, then chain ``k mod 2`` of tile ``floor(k / 2)``
+0 to 15     ``clk``   chain ``k mod 2`` of tile ``floor(k / 2)``, then hub segment ``k``
 16          ``hclk``  all ``hclk`` registers
 ==========  ========  ==================================================
 
