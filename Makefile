@@ -197,6 +197,7 @@ top-power-sources-%: $(BUILD)/top_%/3_pdn.odb
 # a quick local run.
 SIGNOFF      ?= signoff
 CI_CHECKS    := lock,design,bench,coverage
+CI_TILE_MODEL := rtl/tile/llrc_tile.sv
 CI_MUTANTS   ?= 1
 CI_THREADS   ?= 8
 comma        := ,
@@ -206,7 +207,7 @@ ci_only       = $(CI_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 # miss.
 ci:
 	@failed=""; \
-	$(SIGNOFF) run signoff/llrc_top.toml --only $(ci_only) --out $(BUILD)/signoff_ci_top || failed="$$failed top-signoff"; \
+	$(SIGNOFF) run signoff/llrc_top.toml --only $(ci_only) --out $(BUILD)/signoff_ci_top -D tile_model=$(CI_TILE_MODEL) || failed="$$failed top-signoff"; \
 	$(SIGNOFF) run signoff/llrc_tile.toml --only $(ci_only) --out $(BUILD)/signoff_ci_tile || failed="$$failed tile-signoff"; \
 	$(MAKE) --no-print-directory ci-tile NUM_THREADS=$(CI_THREADS) || failed="$$failed ci-tile"; \
 	$(SIGNOFF) run signoff/llrc_tile.toml --early $(BUILD)/tile/4_gpl.odb --out $(BUILD)/signoff_early_tile \

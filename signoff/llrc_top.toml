@@ -9,11 +9,14 @@ design  = "design.json"
 # Each revision's supply enters at its bumps, listed in its own power file.
 # A build folder other than the default is named with -D build=FOLDER, and
 # the tile's views and layout with -D tile_views=FOLDER -D tile_gds=FILE.
+# Only gatesim reads the tile's model, so CI, which has no tile netlist,
+# names the tile's RTL there with -D tile_model=FILE.
 [vars]
 variant    = "reva"
 build      = "build"
 tile_views = "build/tile/views"
 tile_gds   = "build/tile/9_final.gds"
+tile_model = "$tile_views/llrc_tile_sim.v"
 
 [files]
 synth = "$build/top_$variant/1_synth.v"
@@ -46,7 +49,7 @@ model = ["rtl/common/fakeregfile_128x64.v"]
 name  = "llrc_tile"
 lef   = "$tile_views/llrc_tile.lef"
 gds   = "$tile_gds"
-model = ["$tile_views/llrc_tile_sim.v"]
+model = ["$tile_model"]
 lib   = { slow = "$tile_views/llrc_tile_slow.lib", typical = "$tile_views/llrc_tile_typical.lib", fast = "$tile_views/llrc_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------

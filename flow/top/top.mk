@@ -154,7 +154,7 @@ ci-top: $(BUILD)/top_reva/1_synth.v $(CI_TILE_VIEWS)/llrc_tile.lef
 	@echo "[top] early sign-off run on the netlist"
 	@mkdir -p $(BUILD)/top_reva/logs
 	@signoff run signoff/llrc_top.toml --early $(BUILD)/top_reva/1_synth.v --out $(BUILD)/signoff_early_top \
-	    -D tile_views=$(TOP_CI)/no_views -j $(NUM_THREADS) > $(BUILD)/top_reva/logs/signoff_early.log 2>&1 \
+	    -D tile_views=$(TOP_CI)/no_views -D tile_model=$(CI_TILE_MODEL) -j $(NUM_THREADS) > $(BUILD)/top_reva/logs/signoff_early.log 2>&1 \
 	    || { tail -30 $(BUILD)/top_reva/logs/signoff_early.log; exit 1; }
 	@tail -1 $(BUILD)/top_reva/logs/signoff_early.log
 	@mkdir -p $(TOP_CI)/logs

@@ -55,9 +55,9 @@ module llrc_xbar (
     logic [7:0] pop_next;
     logic [7:0] popped;
     logic [7:0] pop_before;
-    logic [7:0] select     [2:0];
-    logic [7:0] head_valid;
-    logic [2:0] head_tile  [7:0];
+    logic [7:0] head_valid [1:0];
+    logic [2:0] head_tile  [1:0][7:0];
+    logic [7:0] request_by [1:0][7:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -67,29 +67,26 @@ module llrc_xbar (
         end
     end
 
+    // First entry not yet granted, decoded for either value of this cycle's
+    // pop. The pop register then enters at one select ahead of the
+    // arbiters, after the decode and the long wires from the tile pins.
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            select[0][s] = !popped[s] && !pop_before[s];
-            select[1][s] = (popped[s] != pop_before[s]);
-            select[2][s] = popped[s] && pop_before[s];
+            for (int p = 0; p < 2; p++) begin
+                head_valid[p][s] = pop_before[s] ? rq_valid[3*s + p + 1] : rq_valid[3*s + p];
+                head_tile[p][s]  = pop_before[s] ? rq_tile[9*s + 3*(p + 1) +: 3] : rq_tile[9*s + 3*p +: 3];
+            end
         end
-    end
-
-    // First entry not yet granted, and its destination decoded once
-    always_comb begin
-        for (int s = 0; s < 8; s++) begin
-            head_valid[s] = 1'b0;
-            head_tile[s]  = 3'd0;
-            for (int k = 0; k < 3; k++) begin
-                if (select[k][s]) begin
-                    head_valid[s] = head_valid[s] | rq_valid[3*s + k];
-                    head_tile[s]  = head_tile[s] | rq_tile[9*s + 3*k +: 3];
+        for (int p = 0; p < 2; p++) begin
+            for (int d = 0; d < 8; d++) begin
+                for (int s = 0; s < 8; s++) begin
+                    request_by[p][d][s] = head_valid[p][s] && (head_tile[p][s] == 3'(d));
                 end
             end
         end
         for (int d = 0; d < 8; d++) begin
             for (int s = 0; s < 8; s++) begin
-                request[d][s] = head_valid[s] && (head_tile[s] == 3'(d));
+                request[d][s] = popped[s] ? request_by[1][d][s] : request_by[0][d][s];
             end
         end
     end
