@@ -451,7 +451,11 @@ taken from a hub copy of the pop registers beside them, not from the copies
 that drive ``rq_pop``. Between the tiles' request registers and the grant
 registers lie only the select of each source's first entry not yet granted,
 one destination decode per source and the arbiter, so that within one cycle
-the loop crosses the hub only once.
+the loop crosses the hub only once. The select and decode are formed twice
+from the tile pins and the pop of the cycle before, once for each value of
+the last pop, and the hub's pop register picks one of the two requests just
+ahead of the arbiters. Only that select and the arbiter then lie on the loop
+from a grant to the next.
 
 5.3 Forwarding loop
 -------------------
