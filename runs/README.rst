@@ -57,6 +57,18 @@ R4   c5deba6  top A  sign-off         -67.9     -5,676    -21.4      \-        1
 R5   689666b  top A  5_place          -16.3     -56       -7.0       \-        \-   6,524
 R5   689666b  top A  6_cts            +0.3      0         -21.3      \-        \-   7,261
 R5   689666b  top A  7_grt            -19.6     -214      -9.8       0         \-   7,406
+R6   2b1aabf  top A  5_place          -60.7     -1,031    -2.0       \-        \-   6,522  ``top-r6-r7-crossbar-requests.rst``
+R6   2b1aabf  top A  6_cts            -22.9     -144      16.0       \-        \-   7,631
+R6   2b1aabf  top A  7_grt            -3.2      -10       18.0       0         \-   7,874
+R6   2b1aabf  top B  5_place          -79.3     -1,512    -4.4       \-        \-   6,467
+R6   2b1aabf  top B  6_cts            -5.2      -13       8.6        \-        \-   7,539
+R6   2b1aabf  top B  7_grt            +13.5     0         11.2       0         \-   7,761
+R7   1666860  top A  5_place          +26.3     0         -3.6       \-        \-   6,524
+R7   1666860  top A  6_cts            +24.2     0         -12.1      \-        \-   7,586
+R7   1666860  top A  7_grt            -15.5     -67       6.0        0         \-   7,787
+R7   1666860  top B  5_place          +26.9     0         -1.8       \-        \-   6,496
+R7   1666860  top B  6_cts            +7.1      0         17.0       \-        \-   7,554
+R7   1666860  top B  7_grt            -39.9     -53       18.2       0         \-   7,795
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -105,6 +117,15 @@ K3    R4 top A     top A's targets, supply sources, reset check, scan     target
 C3    689666b      ``.ci/run`` from a clean clone, eight threads          CI PASS in 12 min 28 s, top coverage 99.15% of
                                                                           lines and 97.82% of branches
 C4    3054819      ``.ci/run`` from a clean clone, eight threads          CI PASS in 10 min 45 s
+X1    c5d7c62      top clock tree rebuilt on R5's placement, one setting  see ``top-x1-clock-branches.rst``
+                   changed each run (X1 to X5)
+G1    2ebce42      ``--only gatesim`` on R4's netlists, each tile from    24 of 24 items pass, 447 s (all runs of 8 tiles
+                   its final netlist (``so_gs1``)                         at gate level)
+Q1    940d0c8      ``--only crossings,structure`` on R4 with the new      both pass, 7 of 7 items each
+                   entries (``so_cfg2``)
+Q2    0012118      ``--only rtl,equiv`` on R6 A's placed database         both pass, rtl 62 s (R4: 286 next states differed)
+                   (``so_rtlprobe``)
+B6    1666860      ``--only design,bench`` on the crossbar change         both pass, 12 runs, 4,478 LLRs per 100 cycles
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

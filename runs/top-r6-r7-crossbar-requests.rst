@@ -1,0 +1,62 @@
+================================================
+R6 and R7 Top, routed repair in two rounds
+================================================
+
+Runs R6 and R7 built both revisions of the top to global route on the views
+of the tile of run T6 (``make BUILD=... TILE_VIEWS=build/tile/views
+top_reva-grt top_revb-grt``, eight threads). R6 is commit 2b1aabf, R7 adds
+the crossbar change of commit 1666860 (equal in RTL and flow to 1b273cd).
+Both carry the flow changes of 2b1aabf: setup and hold margins of 25 and
+20 ps, a second round of repair on the second route's parasitics, clock
+tree buffers every 60 um (runs X1 to X5) and the scan input buffer named
+without brackets. The hub RTL declares its unpacked arrays descending and
+takes twice the divisor from the divisor (0012118); the hub has 31,756
+cells at synthesis in R6 and 31,815 in R7.
+
+Placement of R6 missed by 60.7 ps on the arbiter loop (``u_xbar.popped[6]``
+to ``rq_pop[6]``, 17 levels, with a 65 ps wire between the entry select at
+the tile's request pins and the destination decode). R7 decodes each
+source's request for both values of the last pop and lets the pop register
+select between them at the arbiter (plan 5.2). The bench passes on it
+(design, bench), and the loop is gone from the worst paths.
+
+The figures are from the flow's stage reports (slow-corner setup, fast-
+corner hold). ``7_grt.routed`` and ``7_grt.rerouted`` are the first and
+second routes before the repair on their parasitics, each read from a SPEF
+written in the same step. The final ``7_grt`` line reads, for the nets that
+the second repair changed, the second route's SPEF still, so it is not a
+clean figure. A fresh session on R7's ``7_grt.odb`` with the guides and
+global-route parasitics alone reads setup +9.1 ps, no slew or load miss and
+hold -44.1 ps (``u_sym_in.stage_data[143]`` to ``re_data[143]``, and tile 1
+into the corner's row registers).
+
+======================  ===============  ===============  ===============  ===============
+Figure                  R6 A             R6 B             R7 A             R7 B
+======================  ===============  ===============  ===============  ===============
+5_place WNS / TNS       -60.7 / -1,031   -79.3 / -1,512   +26.3 / 0        +26.9 / 0
+6_cts WNS / TNS         -22.9 / -144     -5.2 / -13       +24.2 / 0        +7.1 / 0
+6_cts hold              +16.0            +8.6             -12.1            +17.0
+7_grt.routed WNS        -26.1            -11.3            -18.6            -33.7
+7_grt.rerouted WNS      +1.4             -7.1             -6.4             -8.4
+7_grt.rerouted hold     +8.8             +11.5            +6.0             +13.8
+7_grt WNS / TNS         -3.2 / -10       +13.5 / 0        -15.5 / -67      -39.9 / -53
+7_grt hold              +18.0            +11.2            +6.0             +18.2
+7_grt overflow          0                0                0                0
+7_grt cell area (um2)   7,874            7,761            7,787            7,795
+7_grt utilization       63.23%           69.01%           63.17%           69.04%
+7_grt SLVT share        1.36%            1.07%            0.63%            0.99%
+======================  ===============  ===============  ===============  ===============
+
+Slew misses fell from 908 lines of the report after the first route to 153
+after the second in R6 A; the 103 left in its final report sit on nets that
+the second repair had split, whose old SPEF still reads the whole length.
+The fresh session on R6 A's database found none, with setup -3.8 ps and
+hold -47.9 ps.
+
+The hold figures of the fresh sessions are 40 to 50 ps below the flow's.
+Each route starts afresh and routes the clock nets again, which moves the
+hub's leaves, and hold is repaired on the previous route's parasitics; the
+cause is not yet separated from the difference between the two ways of
+estimating. R7 A went on to detailed route (below); revision B stopped at
+global route, since two detailed routes of the top do not fit in memory
+together.
