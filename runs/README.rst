@@ -126,6 +126,7 @@ Q1    940d0c8      ``--only crossings,structure`` on R4 with the new      both p
 Q2    0012118      ``--only rtl,equiv`` on R6 A's placed database         both pass, rtl 62 s (R4: 286 next states differed)
                    (``so_rtlprobe``)
 B6    1666860      ``--only design,bench`` on the crossbar change         both pass, 12 runs, 4,478 LLRs per 100 cycles
+C5    0b20d91      ``.ci/run`` from a clean clone, eight threads          CI PASS in 11 min 54 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
