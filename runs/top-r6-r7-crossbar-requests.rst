@@ -23,12 +23,8 @@ select between them at the arbiter (plan 5.2). The bench passes on it
 The figures are from the flow's stage reports (slow-corner setup, fast-
 corner hold). ``7_grt.routed`` and ``7_grt.rerouted`` are the first and
 second routes before the repair on their parasitics, each read from a SPEF
-written in the same step. The final ``7_grt`` line reads, for the nets that
-the second repair changed, the second route's SPEF still, so it is not a
-clean figure. A fresh session on R7's ``7_grt.odb`` with the guides and
-global-route parasitics alone reads setup +9.1 ps, no slew or load miss and
-hold -44.1 ps (``u_sym_in.stage_data[143]`` to ``re_data[143]``, and tile 1
-into the corner's row registers).
+written in the same step, and ``7_grt`` is the third route after the second
+repair.
 
 ======================  ===============  ===============  ===============  ===============
 Figure                  R6 A             R6 B             R7 A             R7 B
@@ -48,15 +44,23 @@ Figure                  R6 A             R6 B             R7 A             R7 B
 ======================  ===============  ===============  ===============  ===============
 
 Slew misses fell from 908 lines of the report after the first route to 153
-after the second in R6 A; the 103 left in its final report sit on nets that
-the second repair had split, whose old SPEF still reads the whole length.
-The fresh session on R6 A's database found none, with setup -3.8 ps and
-hold -47.9 ps.
+after the second and 103 after the third in R6 A, on the long nets between
+the tiles' outputs and the corner's row registers.
 
-The hold figures of the fresh sessions are 40 to 50 ps below the flow's.
-Each route starts afresh and routes the clock nets again, which moves the
-hub's leaves, and hold is repaired on the previous route's parasitics; the
-cause is not yet separated from the difference between the two ways of
-estimating. R7 A went on to detailed route (below); revision B stopped at
-global route, since two detailed routes of the top do not fit in memory
-together.
+Sessions of their own that read a database and its guides back and
+estimate from them disagree with the flow. On R6 A they read setup -3.8 ps,
+no slew miss and hold -47.9 ps, and on R7 A setup +9.1 ps, no slew miss and
+hold -44.1 ps (``u_sym_in.stage_data[143]`` to ``re_data[143]``, with no
+hold buffer and 79 ps between launch and capture clocks). To see whether
+the flow's last report was stale, because the nets that the second repair
+split kept the second route's SPEF, run X6 repeated R7 B's global-route
+stage from its ``6_cts.odb`` with the last route written and read back
+whole before the report (four threads). It read the same figures (-40.3 ps,
+hold +17.0 ps, 103 slew lines), so the flow's report is not stale, and the
+read-back sessions are the ones that differ. Which of the two a detailed
+route follows is not yet known: run R4's sign-off found 706 slew misses
+after a flow report of the same kind, which favours the flow's.
+
+R7 A went on to detailed route (started at eight threads, not finished when
+this was written); revision B stopped at global route, since two detailed
+routes of the top do not fit in memory together.
