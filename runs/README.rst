@@ -127,6 +127,9 @@ Q2    0012118      ``--only rtl,equiv`` on R6 A's placed database         both p
                    (``so_rtlprobe``)
 B6    1666860      ``--only design,bench`` on the crossbar change         both pass, 12 runs, 4,478 LLRs per 100 cycles
 C5    0b20d91      ``.ci/run`` from a clean clone, eight threads          CI PASS in 11 min 54 s
+X6    cdbf9dd      R7 B's global-route stage again, with the last route   same report: -40.3 ps, hold +17.0 ps, 103 slew
+                   written and read back whole before the report          lines
+                   (four threads)
 X6    cdbf9dd      R7 B's global-route stage again, the last route read   same report: -40.3 ps, hold +17.0 ps, 103 slew lines
                    back whole before the report (four threads)
 ====  ===========  =====================================================  ===================================================
