@@ -130,8 +130,6 @@ C5    0b20d91      ``.ci/run`` from a clean clone, eight threads          CI PAS
 X6    cdbf9dd      R7 B's global-route stage again, with the last route   same report: -40.3 ps, hold +17.0 ps, 103 slew
                    written and read back whole before the report          lines
                    (four threads)
-X6    cdbf9dd      R7 B's global-route stage again, the last route read   same report: -40.3 ps, hold +17.0 ps, 103 slew lines
-                   back whole before the report (four threads)
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
