@@ -130,6 +130,8 @@ C5    0b20d91      ``.ci/run`` from a clean clone, eight threads          CI PAS
 X6    cdbf9dd      R7 B's global-route stage again, with the last route   same report: -40.3 ps, hold +17.0 ps, 103 slew
                    written and read back whole before the report          lines
                    (four threads)
+X7    7f32816      as X6, each repair round routed again incrementally    +8.4 ps, hold +19.2 ps, 81 slew lines, 0
+                   (``global_route -start_incremental`` ahead of it)      overflow; flow default from the next commit
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

@@ -48,17 +48,19 @@ global_route \
 # slew pass after 20 minutes in run R4. The routed parasitics are therefore
 # written once and read back over placement estimates, so that only the
 # nets that repair changes are estimated from placement. The incremental
-# router also stopped with GRT-0229 after repair in run R1, so the repaired
-# design is routed again from the start.
+# router stopped with GRT-0229 after repair in run R1, where the repair ran
+# on the router's own parasitics; with the SPEF read back it did not.
 #
 # That second route moved nets that repair had already buffered: run R4
 # showed the same slew misses (849 ps at a corner register) after it as
-# before repair. A second round of repair on the second route's parasitics,
-# and a third route, follow.
+# before repair. Each round now routes again incrementally, so that only the
+# nets that repair changed move: on R7 B's tree that took the last route
+# from -40.3 to +8.4 ps and from 103 to 81 slew lines (runs X6, X7).
 #
 # Hold repair on placement parasitics left -50 ps of hold and 86 ps more
 # setup miss after the route (run R2), so it stays on the routed ones.
 proc routed_repair {name} {
+    global_route -start_incremental
     estimate_parasitics -global_routing -spef_file $::build_dir/7_grt.$name.spef
     stage_read_sdc
     stage_report 7_grt.$name
@@ -75,7 +77,7 @@ proc routed_repair {name} {
     kit_dont_use
     detailed_placement
 
-    global_route -resistance_aware -congestion_report_file $::report_dir/7_grt.congestion_$name.rpt -verbose
+    global_route -end_incremental -congestion_report_file $::report_dir/7_grt.congestion_$name.rpt -verbose
 }
 
 routed_repair routed
