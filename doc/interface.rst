@@ -427,8 +427,13 @@ both high. The source may change or withdraw a beat that has not been taken.
 ``sym_ready`` is high only while the active block receives symbols and no tile
 is almost full. It is low in reset, outside RECEIVE and after the last slot. It
 can also fall for a few cycles after a beat that crosses a code-block edge, and
-after an early ``sym_last`` while the hub skips the code blocks left out. It
-depends only on the running block.
+after an early ``sym_last`` while the hub skips the code blocks left out. Once a
+slot of the block has ended with an early ``sym_last``, it can also fall ahead of
+a beat that starts a code block, crosses into one or ends its slot, or ahead of
+the beat before it, until the hub has the row starts of the code block that
+follows: the hub drops the row starts that it had computed for the code blocks
+left out and computes the next slot's afresh. It depends only on the running
+block.
 
 Slots arrive transmission by transmission. A slot has
 ``NSYM = sum(SYMBOLS(r), r < CB_COUNT)`` symbols and ``ceil(NSYM / 8)`` beats.

@@ -218,6 +218,7 @@
   int beat_llrs      [0:MAX_BEATS-1];
   bit beat_crossing  [0:MAX_BEATS-1];
   bit beat_early     [0:MAX_BEATS-1];
+  bit beat_edge      [0:MAX_BEATS-1];  // starts a code block, crosses into one or ends its slot
   int seg_last_beat  [0:15];
   int slot_first_beat[0:63];
   int model_beats_used;
@@ -267,6 +268,7 @@
       beat_llrs[beat]     = 0;
       beat_crossing[beat] = 1'b0;
       beat_early[beat]    = 1'b0;
+      beat_edge[beat]     = 1'b0;
       if (slot >= total_slots)
         continue;
 
@@ -291,10 +293,14 @@
         r = 0;
         while (symbol >= cb_offset[r + 1])
           r++;
-        if (first_cb < 0)
+        if (first_cb < 0) begin
           first_cb = r;
-        else if (r != first_cb)
+          if (symbol == cb_offset[r])
+            beat_edge[beat] = 1'b1;
+        end else if (r != first_cb) begin
           beat_crossing[beat] = 1'b1;
+          beat_edge[beat]     = 1'b1;
+        end
         if (slot == total_slots - 1)
           seg_last_beat[r] = beat;
         if (!beat_mem[beat][352 + lane])
@@ -322,6 +328,7 @@
       by_count = (8 * beat_in_slot >= geo_nsym);
       last     = beat_mem[beat][360];
       if (last || by_count) begin
+        beat_edge[beat] = 1'b1;
         if (last != by_count)
           model_length_error = 1'b1;
         if (last && !by_count)

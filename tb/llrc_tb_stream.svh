@@ -34,14 +34,22 @@
     end
   endfunction
 
+  // The beat or the one after it starts a code block, crosses into one or ends its slot
+  function automatic bit near_edge(input int beat);
+    return beat_edge[beat] || (beat + 1 < MAX_BEATS && beat_edge[beat + 1]);
+  endfunction
+
   // Offers beats first .. first+count-1; a beat counts only at an edge with sym_valid and sym_ready
   // With stream_cb set, a request for that code block goes out in the cycle after the last beat is taken
   // stream_gap_cycles idle cycles follow each beat taken. With stream_ready_watch set, sym_ready must
   // stay high from the first beat taken to the last, except after a beat that crosses a code-block
-  // edge or ends its slot early. That fall has no stated length, so it is excused up to the next beat.
+  // edge or ends its slot early, and, once a slot of the block has ended early, ahead of a beat within
+  // one beat of a code-block edge (interface document, section 5). That fall has no stated length, so
+  // it is excused up to the next beat.
   task automatic stream_beats(input int first, input int count);
     bit     offer;
     bit     excused;
+    bit     cut_seen;
     int     gap;
     longint last_taken;
     stream_running = 1'b1;
@@ -54,14 +62,15 @@
     clk_step();
     last_taken = cycle;
     excused    = 1'b1;
+    cut_seen   = 1'b0;
     gap        = 0;
     while (stream_index < stream_end && !stream_abort) begin
       offer = (gap == 0) && ($urandom_range(99) < stream_valid_percent);
       drive_beat(offer ? stream_index : -1);
       @(posedge clk);
-      if (stream_ready_watch && !excused && sym_ready !== 1'b1)
-        fail($sformatf("case %s: sym_ready low before beat %0d with no crossing or early sym_last before it",
-                       case_name, stream_index));
+      if (stream_ready_watch && !excused && !(cut_seen && near_edge(stream_index)) && sym_ready !== 1'b1)
+        fail($sformatf("case %s: sym_ready low before beat %0d with no crossing or early sym_last before it (%0s)",
+                       case_name, stream_index, cut_seen ? "a slot was cut, no code-block edge near" : "no slot cut"));
       if (offer && sym_ready === 1'b1) begin
         if (stream_index == first)
           stream_first_cycle = cycle;
@@ -69,6 +78,7 @@
         last_taken        = cycle;
         stream_llrs      += beat_llrs[stream_index];
         excused           = beat_crossing[stream_index] || beat_early[stream_index];
+        cut_seen         |= beat_early[stream_index];
         gap               = stream_gap_cycles;
         stream_index++;
       end else if (gap != 0) begin
