@@ -695,12 +695,15 @@ against the placed databases.
    of standard cells (run T5), which gives a tile outline of 142.992 x 64 um
    at 52.95% utilization of the final estimate, and top outlines of
    613.968 x 225 um (revision A) and 613.968 x 207 um (revision B). The routed
-   tile of run T6 reaches 53.38%. The hub RTL is not frozen. Its tile edge
-   registers (section 5) removed the tile-to-hub misses of run R2, but two
-   hub paths that loaded registers by every tile in one cycle missed the
-   period on global-route parasitics (run R4). Those decisions are now
-   registered a cycle ahead (section 5.1), which no layout run has checked
-   yet. Later tile RTL changes need a reason from a report, a review or a
+   tile of run T6 reaches 53.38%. The hub RTL is frozen at commit 1666860
+   (the crossbar's request decode, section 5.2), after the tile edge
+   registers (section 5) removed the tile-to-hub misses of run R2, the
+   decisions that loaded registers by every tile were registered a cycle
+   ahead (section 5.1) after run R4, and the crossbar loop of run R6 was
+   cut. On that RTL the hub has 31,815 cells at synthesis, and both
+   revisions place with positive slack (+26.3 ps in A, +26.9 ps in B, runs
+   R7 and R8); what they miss later is left to the layout. Later RTL
+   changes at either level need a reason from a report, a review or a
    failing test.
 
 7.1 Tile
