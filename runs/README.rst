@@ -69,6 +69,13 @@ R7   1666860  top A  7_grt            -15.5     -67       6.0        0         \
 R7   1666860  top B  5_place          +26.9     0         -1.8       \-        \-   6,496
 R7   1666860  top B  6_cts            +7.1      0         17.0       \-        \-   7,554
 R7   1666860  top B  7_grt            -39.9     -53       18.2       0         \-   7,795
+R8   ea9f85d  top A  5_place          +26.3     0         -3.6       \-        \-   6,524  ``top-r8-route.rst``
+R8   ea9f85d  top A  6_cts            +24.2     0         -12.1      \-        \-   7,586
+R8   ea9f85d  top A  7_grt            -24.7     -99       5.3        0         \-   7,768
+R8   ea9f85d  top B  5_place          +26.9     0         -1.8       \-        \-   6,496
+R8   ea9f85d  top B  6_cts            +7.1      0         17.0       \-        \-   7,554
+R8   ea9f85d  top B  7_grt            +8.4      0         19.2       0         \-   7,754
+R8   7b58c14  top A  8_route (it. 6)  \-        \-        \-         \-        52   \-
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -132,6 +139,18 @@ X6    cdbf9dd      R7 B's global-route stage again, with the last route   same r
                    (four threads)
 X7    7f32816      as X6, each repair round routed again incrementally    +8.4 ps, hold +19.2 ps, 81 slew lines, 0
                    (``global_route -start_incremental`` ahead of it)      overflow; flow default from the next commit
+X8    ea9f85d      a repair round on R4 A's routed database in a session  stopped: with the incremental global router
+                   of its own (extracted parasitics, slew, setup and      started ahead of repair, GRT-0703 (no routed
+                   hold repair, wires of changed nets destroyed,          segment at a pin) after setup repair; started
+                   incremental global and detailed route), four threads   after repair, the detailed router routed every
+                                                                          net again (10,575 violations at 40% of its first
+                                                                          pass), so the round was stopped
+B7    fba1c7b      ``signoff run signoff/llrc_top.toml --only             all pass, 12 runs, coverage 99.14% of lines and
+                   lock,design,bench,coverage,mutants -j 1``              97.83% of branches, 28 of 30 caught, 19 of 20 in
+                                                                          control
+F2    fba1c7b      ``+test=pipeline +watch_ready`` on the bench of the    stops at beat 78 of ``cuts_qm4``, where a debug
+                   amended interface document (section 5)                 build showed a tile almost full; the fall ahead
+                                                                          of beat 43 (run F1) is now within the rule
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
