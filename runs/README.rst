@@ -148,6 +148,8 @@ X8    ea9f85d      a repair round on R4 A's routed database in a session  stoppe
 B7    fba1c7b      ``signoff run signoff/llrc_top.toml --only             all pass, 12 runs, coverage 99.14% of lines and
                    lock,design,bench,coverage,mutants -j 1``              97.83% of branches, 28 of 30 caught, 19 of 20 in
                                                                           control
+C6    44ae5a6      ``.ci/run`` from a clean clone, eight threads, at      CI PASS in 36 min 44 s
+                   the lowest priority beside a top's detailed route
 F2    fba1c7b      ``+test=pipeline +watch_ready`` on the bench of the    stops at beat 78 of ``cuts_qm4``, where a debug
                    amended interface document (section 5)                 build showed a tile almost full; the fall ahead
                                                                           of beat 43 (run F1) is now within the rule
