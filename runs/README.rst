@@ -75,7 +75,8 @@ R8   ea9f85d  top A  7_grt            -24.7     -99       5.3        0         \
 R8   ea9f85d  top B  5_place          +26.9     0         -1.8       \-        \-   6,496
 R8   ea9f85d  top B  6_cts            +7.1      0         17.0       \-        \-   7,554
 R8   ea9f85d  top B  7_grt            +8.4      0         19.2       0         \-   7,754
-R8   7b58c14  top A  8_route (it. 6)  \-        \-        \-         \-        52   \-
+R8   44ae5a6  top A  8_route          \-        \-        \-         \-        50   \-
+R8   44ae5a6  top A  sign-off (part)  -70.1     -877      -7.7       \-        49   \-
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -148,6 +149,8 @@ X8    ea9f85d      a repair round on R4 A's routed database in a session  stoppe
 B7    fba1c7b      ``signoff run signoff/llrc_top.toml --only             all pass, 12 runs, coverage 99.14% of lines and
                    lock,design,bench,coverage,mutants -j 1``              97.83% of branches, 28 of 30 caught, 19 of 20 in
                                                                           control
+K4    R8 top A     top A's targets, supply sources, reset check, scan     targets, sources, reset check and scan (17 chains)
+                   shift, flat timing                                     pass, flat setup -168.0 ps, hold -0.4 ps
 C6    44ae5a6      ``.ci/run`` from a clean clone, eight threads, at      CI PASS in 36 min 44 s
                    the lowest priority beside a top's detailed route
 F2    fba1c7b      ``+test=pipeline +watch_ready`` on the bench of the    stops at beat 78 of ``cuts_qm4``, where a debug

@@ -59,8 +59,8 @@ Try    Commit   Settings            Outcome
                                     iteration 9, the first stubborn-tile iteration (49 GB)
 2      7b58c14  end at 9, fourteen  same violations to iteration 8; iteration 9 ran as well and
                 threads             grew to 47 GB in 5.5 minutes, killed again
-3      44ae5a6  end at 8, fourteen  see below
-                threads
+3      44ae5a6  end at 8, fourteen  50 violations left (47 on M3, 3 on M6; 34 shorts, 16
+                threads             spacing), 69 minutes beside a CI run, then fill and GDS
 =====  =======  ==================  =========================================================
 
 The report of iteration 6 (try 2) lists 52 violations: 47 on M3, nearly
@@ -74,3 +74,42 @@ under a VDD strap on M7, whose M3 landing is a 0.5 um wide array of seven
 cuts (``VIA23_1_7_78_78`` and ``VIA34_1_7_78_78``). The other 43 were not
 looked up, and no run has yet changed the grid or kept pins away from the
 stacks to test the reading.
+
+Sign-off of revision A
+======================
+
+The third try was filled and streamed to GDS, and ``signoff run
+signoff/llrc_top.toml -D build=... -D tile_views=... -D tile_gds=... -j 8
+--only slack,clocks,electrical,parasitics,routing,power,ir,lvs`` ran on it
+from commit 217ecf5's configuration (about 15 minutes). The other checks
+(drc, equivalence, rtl, gate simulation, bench and the rest) were not run on
+this layout for want of time in the session.
+
+======================  ======================================================
+Check                   Result
+======================  ======================================================
+slack                   setup -70.1 ps (slow, func), ``u_segment.row_value[6]``
+                        to ``head_starts[111]``, 59 endpoints; hold -7.7 ps
+                        (fast, both modes), ``ldpc_ready`` to
+                        ``u_feeder.shown``, 5 endpoints
+clocks                  port skew passes (45.3 ps against 47.05 ps, slow);
+                        clock slew 131.7 ps against 60 ps at 91 pins (typical)
+electrical              137 slew misses at the slow corner, worst 0.54 ns at
+                        ``wire25503/A``
+parasitics              pass, no net without parasitics at any corner
+routing                 49 violations (47 on M3, 2 on M6), 31 shorts
+lvs                     two shorts between the supply and signal nets, the
+                        route's M3 shorts
+power                   332.4 mW at the typical corner on the workload run,
+                        100% of pins annotated
+ir                      3.17% on VDD and 4.44% on VSS against 1.5%, worst at
+                        tiles 0 and 1
+======================  ======================================================
+
+The project's own checks on the same layout (worktree of 44ae5a6 and
+scripts of main): ``check_targets.py`` passes every target (SLVT share
+0.56% of hub cell area, channels 9.984 and 10.000 um, pin sides and
+order); the scan shift simulation passes through all 17 chains (2,880
+shift cycles, 811 s); the four-state reset check of the final netlist and
+the supply sources pass; flat timing fails with setup -168.0 ps at the slow
+corner and hold -0.4 ps at the fast corner in both modes.
