@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/router.tcl
 
 stage_open 6_cts.odb placement 1
 
@@ -30,6 +31,9 @@ set router_ceiling_layer M8
 set_routing_layers -signal $min_signal_layer-$router_ceiling_layer -clock $min_clock_layer-$router_ceiling_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 set_global_routing_layer_adjustment $router_ceiling_layer 1.0
+
+# M7 stays open over the tiles (router.tcl)
+router_open_m7
 
 # The nets between the tiles and the hub run up to 600 um. Routed by
 # resistance, R2's tree gave -39 ps before repair, against -316 ps routed
@@ -91,6 +95,8 @@ close $guides
 if {$ceiling_guides} {
     utl::error FLW 43 "$ceiling_guides route guides on $router_ceiling_layer, which carries power only"
 }
+
+router_restore_vias
 
 estimate_parasitics -global_routing
 stage_save 7_grt

@@ -106,7 +106,7 @@ $(eval $(call top_stage,$(1),4_gpl,3_pdn.odb,place_global.tcl,gpl))
 $(eval $(call top_stage,$(1),5_place,4_gpl.odb,place_detail.tcl,place))
 $(eval $(call top_stage,$(1),5_trial_grt,5_place.odb,route_trial.tcl,trial-grt))
 $(eval $(call top_stage,$(1),6_cts,5_place.odb,cts.tcl,cts))
-$(eval $(call top_stage,$(1),7_grt,6_cts.odb,route_global.tcl,grt))
+$(eval $(call top_stage,$(1),7_grt,6_cts.odb,route_global.tcl,grt,flow/top/router.tcl))
 $(eval $(call top_stage,$(1),8_route,7_grt.odb,route_detail.tcl,drt))
 $(eval $(call top_stage,$(1),9_final,8_route.odb,final.tcl,final,$(TILE_GDS)))
 
