@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 kit_read_liberty {slow fast}
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_eco.odb
 kit_set_rc
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,8 @@
 #   5_trial_grt.odb  global route of the placed top, before the clock tree,
 #                    with the hub's track use
 #   6_cts.odb to 9_final.odb, 9_final.gds with the tiles' layout merged,
+#   8_eco.odb        a repair round on the detailed route's extracted
+#                    parasitics, only the changed nets routed again,
 #   9_final.v and 9_final.spef
 
 top_DESIGN   := llrc_top
@@ -80,7 +82,14 @@ top-tile-estimate: $(TILE_ESTIMATE)/llrc_tile.lef
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# $(call top_stage,VARIANT,STAGE,INPUT,SCRIPT,TARGET[,MORE_INPUTS])
+# $(call top_stage,VARIANT,STAGE,INPUT,SCRIPT,TARGET[,MORE_INPUTS[,LOCK]])
+#
+# A stage given a LOCK waits for it. A top's detailed route peaks at about
+# 25 GB, and the repair stage's at about 17 GB (runs R9, X10): two of them
+# at once outgrow the machine's 47 GB, so the routing stages of the two
+# revisions take turns while the rest builds side by side.
+ROUTE_LOCK = $(BUILD)/.top_route.lock
+
 define top_stage
 $(BUILD)/top_$(1)/$(2).hash: $(BUILD)/top_$(1)/$(3) $(TILE_VIEWS)/llrc_tile.lef $(6) FORCE
 	@$(STAMP) $$@ $(BUILD)/top_$(1)/$(3) flow/top/$(4) $$(top_FLOW) $$(top_VIEWS) $(6) \
@@ -89,8 +98,8 @@ $(BUILD)/top_$(1)/$(2).hash: $(BUILD)/top_$(1)/$(3) $(TILE_VIEWS)/llrc_tile.lef 
 $(BUILD)/top_$(1)/$(2).odb: $(BUILD)/top_$(1)/$(2).hash
 	@mkdir -p $(BUILD)/top_$(1)/logs
 	@echo "[top_$(1)] $(2)"
-	@DESIGN=$(top_DESIGN) BUILD_DIR=$(BUILD)/top_$(1) SDC_FILE=$(top_SDC) NUM_THREADS=$(top_THREADS) \
-	    VARIANT=$(1) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) \
+	@$(if $(7),flock $(7) )env DESIGN=$(top_DESIGN) BUILD_DIR=$(BUILD)/top_$(1) SDC_FILE=$(top_SDC) \
+	    NUM_THREADS=$(top_THREADS) VARIANT=$(1) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/$(4) > $(BUILD)/top_$(1)/logs/$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/top_$(1)/logs/$(2).log; exit 1; }
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
@@ -107,8 +116,9 @@ $(eval $(call top_stage,$(1),5_place,4_gpl.odb,place_detail.tcl,place))
 $(eval $(call top_stage,$(1),5_trial_grt,5_place.odb,route_trial.tcl,trial-grt))
 $(eval $(call top_stage,$(1),6_cts,5_place.odb,cts.tcl,cts))
 $(eval $(call top_stage,$(1),7_grt,6_cts.odb,route_global.tcl,grt,flow/top/router.tcl))
-$(eval $(call top_stage,$(1),8_route,7_grt.odb,route_detail.tcl,drt))
-$(eval $(call top_stage,$(1),9_final,8_route.odb,final.tcl,final,$(TILE_GDS)))
+$(eval $(call top_stage,$(1),8_route,7_grt.odb,route_detail.tcl,drt,,$(ROUTE_LOCK)))
+$(eval $(call top_stage,$(1),8_eco,8_route.odb,eco.tcl,eco,flow/top/router.tcl,$(ROUTE_LOCK)))
+$(eval $(call top_stage,$(1),9_final,8_eco.odb,final.tcl,final,$(TILE_GDS)))
 
 $(BUILD)/top_$(1)/9_final.gds: $(BUILD)/top_$(1)/9_final.odb
 
