@@ -403,12 +403,22 @@ utl::report "ECO: [llength $held] nets held with $held_shapes shapes"
 # ----------------------------------------------------------------------------
 # Route the rest
 # ----------------------------------------------------------------------------
+# The held wires block their tracks themselves, so the layers keep their
+# whole capacity here; with the global route's 0.25 adjustment on top of
+# them, R10 A's round overflowed, and the router's maze stage stopped with
+# GRT-0183 (heap underflow) on a signal net. Should the router stop so
+# again, the nets are routed once more with unbounded capacity, and the
+# detailed router resolves what crowds.
 set router_ceiling_layer M8
 set_routing_layers -signal $min_signal_layer-$router_ceiling_layer -clock $min_clock_layer-$router_ceiling_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.0
 set_global_routing_layer_adjustment $router_ceiling_layer 1.0
 router_open_m7
-global_route -resistance_aware -congestion_report_file $report_dir/8_eco.congestion.rpt -verbose
+if {[catch {global_route -resistance_aware -allow_congestion \
+                -congestion_report_file $report_dir/8_eco.congestion.rpt -verbose} message]} {
+    utl::warn FLW 62 "global route of the repair round stopped ($message); routed again with unbounded capacity"
+    global_route -resistance_aware -infinite_cap -verbose
+}
 router_restore_vias
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
