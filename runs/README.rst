@@ -90,6 +90,10 @@ R9   eed785e  top B  6_cts            -1.3      -1.3      9.8        \-        \
 R9   eed785e  top B  7_grt            -123.3    -328      -90.8      0         \-   7,797
 R9   eed785e  top B  8_route          \-        \-        \-         \-        0    \-
 R9   eed785e  top B  sign-off (S4)    -148.1    -921      -70.6      \-        0    \-
+R10  075beb5  top A  7_grt            -67.8     -137      12.7       0         \-   7,721  ``top-r10-m7-and-eco.rst``
+R10  075beb5  top B  7_grt            -70.3     -327      14.4       0         \-   \-
+R10  075beb5  top A  8_route          \-        \-        \-         \-        0    \-
+R10  c4c0e6d  top A  sign-off         -49.1     -226      +1.0       \-        0    7,530
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -178,6 +182,27 @@ X9    eed785e      R9 A's global-route stage again, the channels between  0 over
                    north-row tiles kept to a tenth on M2 to M6 (three     guides on the lower layers fell from about 1,000
                    threads)                                               to 553, but moved to the die's edges, worst slew
                                                                           1.07 ns (0.67 before); not kept
+X10   R9 top A     the repair stage (``flow/top/eco.tcl``) on R9 A's      before: -22.1 / -0.2 ps as sign-off; 109 cells
+                   routed database, unchanged nets held as special        added, 512 nets routed again; first try stopped
+                   wires, five or six threads                             at DRT-0218 (held nets kept their old guides);
+                                                                          second try 2,358 violations after iteration 0,
+                                                                          51 from iteration 6, stopped in the first
+                                                                          stubborn-tile iteration for memory (21 GB beside
+                                                                          R10 A's route); third try with the nets across
+                                                                          changed cells released too (5,839 nets) stopped
+                                                                          for memory in iteration 0
+X11   R9 top A     the global router's capacity and blockage per cell     M7 over the tiles 6 of 9 tracks blocked, over
+                   read back from the database, and global routes of R9   the hub 3; unchanged without the top's M7/M8
+                   A's clock-tree stage with the supply wires removed or  straps and vias; with OR_DEFAULT on VIA12 to
+                   with OR_DEFAULT on VIA12 to VIA67 (three threads)      VIA67 3 of 9 over the tiles too, cross-row
+                                                                          guides on M2 to M6 1,027 -> 198
+X12   b6e4f99      ``make top_reva-eco`` on R10 A's routed database       10 clock leaves split, 121 cells added, 4,403
+                   (eight threads)                                        nets routed again; first try GRT-0183 under the
+                                                                          0.25 adjustment; second try 21,444 -> 11,254 ->
+                                                                          10,894 -> 6,877 violations in four iterations,
+                                                                          stopped; stage left out of the default build
+C8    b6e4f99      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS
+                   R10 A's repair stage
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
