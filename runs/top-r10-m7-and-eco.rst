@@ -104,7 +104,12 @@ Routing, LVS and hold now pass, and the slew misses fall from 159 pins to
 19. The setup misses are the clock skew of the global route's table above:
 the worst path, ``datapath_rst_n_reg`` to ``st_mask[27]_reg``, is a reset
 fan-out to the corner turn's output registers, captured about 100 ps
-early. The scan shift through all 17 chains passes on R10 A's netlist.
+early. The project's checks on R10 A (three threads each): the scan shift
+through all 17 chains, the targets and the reset check pass; flat timing
+fails at -123.9 ps setup and -17.8 ps hold at the slow corner and -2.6 ps
+hold at the fast corner (S4 on R9 A: -184.7, -6.6 and -0.2 ps); and
+``make ir-spread`` reads 1.19% (VDD) and 1.58% (VSS), worst at a clock
+buffer on the hub's south edge (S4: 1.64% and 1.60%).
 
 Repair stage on the routed database (X10, X12)
 ==============================================
