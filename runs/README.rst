@@ -206,6 +206,8 @@ C8    b6e4f99      ``.ci/run`` from a clean clone, eight threads, beside  CI PAS
 K5    R10 top A    scan shift, flat timing, targets, reset check and      scan (17 chains), targets and reset check pass;
                    ``make ir-spread`` on R10 A (three threads each)       flat -123.9 ps setup, -17.8 ps hold; drop 1.19%
                                                                           (VDD), 1.58% (VSS)
+C9    bc258f1      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS
+                   R10 B's detailed route
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
