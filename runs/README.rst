@@ -94,6 +94,10 @@ R10  075beb5  top A  7_grt            -67.8     -137      12.7       0         \
 R10  075beb5  top B  7_grt            -70.3     -327      14.4       0         \-   \-
 R10  075beb5  top A  8_route          \-        \-        \-         \-        0    \-
 R10  c4c0e6d  top A  sign-off         -49.1     -226      +1.0       \-        0    7,530
+R10  075beb5  top B  8_route          \-        \-        \-         \-        0    \-     ``top-r11-clock-balance.rst``
+T7   cd458fe  tile   sign-off (S5)    +17.1     0         +6.9       \-        0    3,592
+R10  cd458fe  top A  sign-off (S5)    -49.1     -226      +1.0       \-        0    7,530
+R10  cd458fe  top B  sign-off (S5)    -116.6    -1,255    -5.2       \-        0    7,555
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -208,6 +212,10 @@ K5    R10 top A    scan shift, flat timing, targets, reset check and      scan (
                                                                           (VDD), 1.58% (VSS)
 C9    bc258f1      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS
                    R10 B's detailed route
+S5    cd458fe      ``make signoff`` with the build folder of T7 and R10   tile OPEN (mutants); top A FAIL on ``record``
+                   (every stamp matched; only B's fill was built)         (the stale pending row), else as R10; top B
+                                                                          OPEN; scan, targets, reset check and supply
+                                                                          sources pass; flat timing and ir-spread fail
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
