@@ -103,6 +103,28 @@ set ::clock_tree_built 1
 stage_read_sdc
 
 # ----------------------------------------------------------------------------
+# Gate and leaf balance
+# ----------------------------------------------------------------------------
+# Slow leaf nets split, then every clock gate and free leaf brought up to
+# the latest groups (balance.tcl). The bound on sink slew at the slow corner
+# is 55 ps on placement parasitics: R10 A's routed leaves read up to 138 ps
+# where their placement estimate read under 70.
+source $flow_dir/top/balance.tcl
+set clock_split_bound       55.0
+set clock_balance_quantile  0.95
+set clock_balance_tolerance 6.0
+set clock_balance_buffer    BUFx2_ASAP7_75t_L
+
+estimate_parasitics -placement
+set split_leaves [balance_split_leaves $clock_split_bound]
+utl::report "Clock leaves split: $split_leaves"
+estimate_parasitics -placement
+balance_tree $clock_net $clock_balance_quantile $clock_balance_tolerance $clock_balance_buffer 8 \
+    $report_dir/6_cts.balance_points.txt
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Hub delay against the tiles
 # ----------------------------------------------------------------------------
 # A tile's registers see its pin's arrival plus the mean of the view's

@@ -15,8 +15,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # 9th here) grew the router from 20 to 47 GB within six minutes: R8 A's
 # was killed twice for want of memory on a machine of 47 GB, the second
 # time with -droute_end_iter 9, which runs iteration 9 too. What the route leaves stands in its
-# report, written every three iterations as well. The route takes the
-# stage's thread count, so that both revisions can route side by side.
+# report, written every three iterations as well. The two revisions' routes
+# take turns on a lock (top.mk), each on top_ROUTE_THREADS.
 detailed_route \
     -output_drc          $report_dir/8_route.drc.rpt \
     -drc_report_iter_step 3 \

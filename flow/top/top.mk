@@ -22,6 +22,9 @@ top_SDC      := flow/sdc/llrc_top.func.sdc
 top_MODES    := func shift
 top_VARIANTS := reva revb
 top_THREADS  := 8
+# The detailed route runs alone (ROUTE_LOCK below), on fourteen threads:
+# R8 A's route took 69 minutes so, against 104 for R10 A's on eight
+top_ROUTE_THREADS := 14
 TILE_VIEWS   ?= $(BUILD)/tile/views
 TILE_GDS     ?= $(BUILD)/tile/9_final.gds
 
@@ -82,9 +85,9 @@ top-tile-estimate: $(TILE_ESTIMATE)/llrc_tile.lef
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# $(call top_stage,VARIANT,STAGE,INPUT,SCRIPT,TARGET[,MORE_INPUTS[,LOCK]])
+# $(call top_stage,VARIANT,STAGE,INPUT,SCRIPT,TARGET[,MORE_INPUTS[,LOCK[,THREADS]]])
 #
-# A stage given a LOCK waits for it. A top's detailed route peaks at about
+# A stage given a LOCK waits for it, and runs on THREADS if given. A top's detailed route peaks at about
 # 25 GB, and the repair stage's at about 17 GB (runs R9, X10): two of them
 # at once outgrow the machine's 47 GB, so the routing stages of the two
 # revisions take turns while the rest builds side by side.
@@ -99,13 +102,13 @@ TOP_ECO ?= 0
 define top_stage
 $(BUILD)/top_$(1)/$(2).hash: $(BUILD)/top_$(1)/$(3) $(TILE_VIEWS)/llrc_tile.lef $(6) FORCE
 	@$(STAMP) $$@ $(BUILD)/top_$(1)/$(3) flow/top/$(4) $$(top_FLOW) $$(top_VIEWS) $(6) \
-	    --setting THREADS=$(top_THREADS) --setting VARIANT=$(1) --setting TILE_VIEWS=$(TILE_VIEWS)
+	    --setting THREADS=$(or $(8),$(top_THREADS)) --setting VARIANT=$(1) --setting TILE_VIEWS=$(TILE_VIEWS)
 
 $(BUILD)/top_$(1)/$(2).odb: $(BUILD)/top_$(1)/$(2).hash
 	@mkdir -p $(BUILD)/top_$(1)/logs
 	@echo "[top_$(1)] $(2)"
 	@$(if $(7),flock $(7) )env DESIGN=$(top_DESIGN) BUILD_DIR=$(BUILD)/top_$(1) SDC_FILE=$(top_SDC) \
-	    NUM_THREADS=$(top_THREADS) VARIANT=$(1) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) TOP_ECO=$(TOP_ECO) \
+	    NUM_THREADS=$(or $(8),$(top_THREADS)) VARIANT=$(1) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) TOP_ECO=$(TOP_ECO) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/$(4) > $(BUILD)/top_$(1)/logs/$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/top_$(1)/logs/$(2).log; exit 1; }
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
@@ -120,9 +123,9 @@ $(eval $(call top_stage,$(1),3_pdn,2_floorplan.odb,pdn.tcl,pdn))
 $(eval $(call top_stage,$(1),4_gpl,3_pdn.odb,place_global.tcl,gpl))
 $(eval $(call top_stage,$(1),5_place,4_gpl.odb,place_detail.tcl,place))
 $(eval $(call top_stage,$(1),5_trial_grt,5_place.odb,route_trial.tcl,trial-grt))
-$(eval $(call top_stage,$(1),6_cts,5_place.odb,cts.tcl,cts))
+$(eval $(call top_stage,$(1),6_cts,5_place.odb,cts.tcl,cts,flow/top/balance.tcl))
 $(eval $(call top_stage,$(1),7_grt,6_cts.odb,route_global.tcl,grt,flow/top/router.tcl))
-$(eval $(call top_stage,$(1),8_route,7_grt.odb,route_detail.tcl,drt,,$(ROUTE_LOCK)))
+$(eval $(call top_stage,$(1),8_route,7_grt.odb,route_detail.tcl,drt,,$(ROUTE_LOCK),$(top_ROUTE_THREADS)))
 $(eval $(call top_stage,$(1),8_eco,8_route.odb,eco.tcl,eco,flow/top/router.tcl,$(ROUTE_LOCK)))
 $(eval $(call top_stage,$(1),9_final,$(if $(filter 1,$(TOP_ECO)),8_eco.odb,8_route.odb),final.tcl,final,$(TILE_GDS)))
 
