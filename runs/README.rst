@@ -98,6 +98,14 @@ R10  075beb5  top B  8_route          \-        \-        \-         \-        0
 T7   cd458fe  tile   sign-off (S5)    +17.1     0         +6.9       \-        0    3,592
 R10  cd458fe  top A  sign-off (S5)    -49.1     -226      +1.0       \-        0    7,530
 R10  cd458fe  top B  sign-off (S5)    -116.6    -1,255    -5.2       \-        0    7,555
+R11  949862d  top A  6_cts            +4.6      0         16.7       \-        \-   7,671
+R11  949862d  top A  7_grt            -9.8      -25       19.6       0         \-   7,804
+R11  949862d  top A  8_route          \-        \-        \-         \-        0    \-
+R11  949862d  top A  sign-off (S6)    -22.0     -34       +3.6       \-        0    7,613
+R11  949862d  top B  6_cts            -15.3     -29       15.6       \-        \-   7,621
+R11  949862d  top B  7_grt            -103.9    -349      19.8       0         \-   7,752
+R11  949862d  top B  8_route          \-        \-        \-         \-        0    \-
+R11  949862d  top B  sign-off (S6)    -126.7    -1,379    -2.7       \-        0    7,583
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -216,6 +224,18 @@ S5    cd458fe      ``make signoff`` with the build folder of T7 and R10   tile O
                    (every stamp matched; only B's fill was built)         (the stale pending row), else as R10; top B
                                                                           OPEN; scan, targets, reset check and supply
                                                                           sources pass; flat timing and ir-spread fail
+X13   R10 top A    the clock-tree stage with ``balance.tcl`` on R10 A's   registers' arrival p5-p95 393.8-490.8 ->
+                   placement, then its global-route stage (experiment     481.3-506.0 ps, 525 buffers, hold buffers
+                   folder, four and six threads)                          6,892 -> 3,990; 7_grt -9.8 / +19.6 ps
+C10   949862d      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS
+                   S6
+S6    949862d      ``make signoff`` with the build folder of T7 and R11   tile OPEN (mutants); top A OPEN (-22.0 ps
+                   (every stamp matched, nothing built)                   setup, 4 endpoints); top B FAIL on routing
+                                                                          (router check killed for memory); scan,
+                                                                          targets, reset check, supply sources pass;
+                                                                          flat timing and ir-spread fail
+Q3    949862d      ``signoff run signoff/llrc_top.toml -D variant=revb    routing passes: 0 router violations, no open or
+                   --only routing`` on R11 B, alone                       short, 459 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
