@@ -11,7 +11,7 @@ every stage matched its inputs, so make rebuilt nothing but revision B's
 fill and GDS (its R10 detailed route had ended after the last commit's
 session, 0 violations at iteration 7, 1 h 33 min on eight threads, peak
 23.5 GB). It then ran the sign-off command with ``--record`` on the tile
-and both tops, and the project's checks, in about 80 minutes.
+and both tops, and the project's checks, in about 95 minutes (10:25 to 11:58).
 ``runs/signoff.csv`` holds its figures.
 
 Verdicts, from ``build/signoff/logs``:
@@ -154,7 +154,8 @@ Run S6: ``make signoff`` at commit 949862d
 
 ``make signoff`` on a clean working tree of commit 949862d, with the build
 folder of T7 and R11 (every stamp matched; nothing was built). Sign-off
-runs with ``--record``; ``runs/signoff.csv`` holds their figures.
+runs with ``--record``; ``runs/signoff.csv`` holds their figures. The
+run took 84 minutes.
 
 ===================  ==========================  ==========================
 Item                 R11 A                       R11 B
