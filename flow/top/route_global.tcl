@@ -63,8 +63,14 @@ global_route \
 #
 # Hold repair on placement parasitics left -50 ps of hold and 86 ps more
 # setup miss after the route (run R2), so it stays on the routed ones.
+#
+# global_route sets the router's resistance awareness from its own flags at
+# every call, so both incremental calls repeat -resistance_aware. Without
+# it the changed nets were routed plainly: R12 B went from -22.7 to -62.9 ps
+# over the two rounds, with 37 slew lines, and with it to +6.0 ps and one
+# slew line (run X16).
 proc routed_repair {name} {
-    global_route -start_incremental
+    global_route -start_incremental -resistance_aware
     estimate_parasitics -global_routing -spef_file $::build_dir/7_grt.$name.spef
     stage_read_sdc
     stage_report 7_grt.$name
@@ -81,7 +87,7 @@ proc routed_repair {name} {
     kit_dont_use
     detailed_placement
 
-    global_route -end_incremental -congestion_report_file $::report_dir/7_grt.congestion_$name.rpt -verbose
+    global_route -end_incremental -resistance_aware -congestion_report_file $::report_dir/7_grt.congestion_$name.rpt -verbose
 }
 
 routed_repair routed
