@@ -69,18 +69,59 @@ global_route \
 # it the changed nets were routed plainly: R12 B went from -22.7 to -62.9 ps
 # over the two rounds, with 37 slew lines, and with it to +6.0 ps and one
 # slew line (run X16).
-proc routed_repair {name} {
-    global_route -start_incremental -resistance_aware
+# The estimate reads long nets' capacitance low where the detailed route
+# packs them between neighbours: on R12's routes, extraction put 1.26 times
+# the estimated capacitance on the long nets at the 90th percentile, most of
+# it coupling on M6 and M7, and the slew of R12 A's worst net, 108 um from an
+# INVx1 in the hub into u_tile_7, at 353 ps against 216 ps estimated; at a
+# 20% margin the estimate missed every net that extraction put over the
+# limit (2 on A, 20 on B), while resistance and the layers taken matched
+# within a few percent (run X20). Slew and load are therefore repaired on
+# an estimate with each layer's capacitance near its 90th percentile on
+# those routes, and setup and hold on the platform's values, after the slew
+# repair's nets are routed.
+set dense_layer_c {M2 0.190 M3 0.180 M4 0.240 M5 0.172 M6 0.250 M7 0.260}
+
+# The platform's layer resistance stays; set_layer_rc takes both values.
+proc dense_rc {} {
+    kit_set_rc
+    set handle [open $::kit_dir/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    foreach {layer c} $::dense_layer_c {
+        if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) " $text match r]} {
+            utl::error FLW 81 "no resistance of $layer in the platform's layer RC"
+        }
+        set_layer_rc -layer $layer -resistance $r -capacitance $c
+    }
+}
+
+# The routed estimate of one RC set is written and read back over placement
+# estimates on the platform's values, which the nets that repair changes get
+proc routed_parasitics {name {rc kit_set_rc}} {
+    $rc
     estimate_parasitics -global_routing -spef_file $::build_dir/7_grt.$name.spef
-    stage_read_sdc
-    stage_report 7_grt.$name
+    kit_set_rc
     estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $::build_dir/7_grt.${name}_$corner.spef
     }
     stage_read_sdc
+}
 
+proc routed_repair {name} {
+    global_route -start_incremental -resistance_aware
+    estimate_parasitics -global_routing
+    stage_read_sdc
+    stage_report 7_grt.$name
+
+    routed_parasitics $name.dense dense_rc
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    detailed_placement
+    global_route -end_incremental -resistance_aware -congestion_report_file $::report_dir/7_grt.congestion_$name.slew.rpt -verbose
+
+    global_route -start_incremental -resistance_aware
+    routed_parasitics $name
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
     unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
     repair_timing -hold -hold_margin $::hold_margin -verbose
