@@ -123,6 +123,16 @@ R13  1ddbd28  top A  8_eco            +11.6     0         +5.1       \-        1
 R13  1ddbd28  top B  8_route          \-        \-        \-         \-        6    \-
 R12  c574f04  top A  sign-off (S9)    +10.1     0         +5.1       \-        0    7,742
 R12  c574f04  top B  sign-off (S9)    +5.5      0         +5.0       \-        0    7,726
+R14  22dfe04  top A  7_grt            +4.1      0         19.4       0         \-   7,932
+R14  22dfe04  top B  7_grt            +6.0      0         17.2       0         \-   7,885
+R14  f9ab4d4  top A  7_grt            +4.1      0         19.3       0         \-   8,028  ``top-r14-dense-slew-estimate.rst``
+R14  f9ab4d4  top A  8_route          \-        \-        \-         \-        0    \-
+R14  f9ab4d4  top A  8_eco            +14.1     0         +5.1       \-        0    8,028
+R14  f9ab4d4  top B  7_grt            +6.0      0         18.6       0         \-   7,999
+R14  f9ab4d4  top B  8_route          \-        \-        \-         \-        10   \-
+R14  f9ab4d4  top B  8_eco            +1.9      0         +3.3       \-        10   7,999
+R14  fcfd245  top A  sign-off (S10)   +14.1     0         +5.1       \-        0    7,836
+R14  fcfd245  top B  sign-off (S10)   +1.9      0         +3.3       \-        12   7,831
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -289,6 +299,28 @@ S9    c574f04      ``make signoff`` on R12's routes with the flavour      SIGNOF
                    repair of 1e31303 and the 1 um bump feed (repair and   OPEN (ir, electrical, levels), 26 passed each;
                    A's fill rebuilt)                                      every own check passes, flat timing and ir-spread
                                                                           too
+C15   22dfe04      ``.ci/run`` from a clean clone, eight threads, at low  CI PASS in about 13 min
+                   priority beside R14's global routes and A's detailed
+                   route
+X20   R12 tops     global-route estimate of R12's ``7_grt.odb`` against   long nets' capacitance 1.26 times the estimate at
+                   OpenRCX on its detailed route, net by net, one thread  p90, mostly coupling on M6/M7; 90th-percentile
+                                                                          layer capacitance flags every net over 300 ps on A,
+                                                                          all but one on B; see
+                                                                          ``top-r14-dense-slew-estimate.rst``
+X21   f9ab4d4      global-route stage with the slew repair on the dense   A +4.1 / +19.3 ps, B +6.0 / +18.6 ps, 588 and 669
+                   estimate, on R12's clock trees, in a separate build    more cells, 0 overflow; became R14's global routes
+                   folder
+X22   \-           detailed-route repair modes on the platform's small    only nets without wires rerouted in a fresh
+                   example design, two threads                            session's first passes; single-step repair at
+                                                                          markers cleared a short in 10.9 s
+C16   f9ab4d4      ``.ci/run`` from a clean clone, eight threads, at low  CI PASS in 792 s
+                   priority beside R14 B's detailed route
+X23   f9ab4d4      X22's marker repair as a stage script on R14 B's       283 markers at 40% of its first pass (the route
+                   route, 14 threads                                      left 10), stopped after 5.5 min
+S10   fcfd245      ``make signoff`` on R14's layouts (every stamp         SIGNOFF RUN FAIL (flat timing, A -0.4 ps setup):
+                   matched)                                               tile OPEN (mutants); top A OPEN (ir, levels), 27
+                                                                          passed; top B FAIL on a stale pending row, with
+                                                                          routing, LVS, slew, ir and levels open
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
