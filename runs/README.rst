@@ -321,6 +321,7 @@ S10   fcfd245      ``make signoff`` on R14's layouts (every stamp         SIGNOF
                    matched)                                               tile OPEN (mutants); top A OPEN (ir, levels), 27
                                                                           passed; top B FAIL on a stale pending row, with
                                                                           routing, LVS, slew, ir and levels open
+C17   650e826      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 765 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
