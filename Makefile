@@ -149,8 +149,9 @@ $(BUILD)/tile/views/llrc_tile.lef: $(BUILD)/tile/views/llrc_tile_typical.lib
 $(BUILD)/tile/views/llrc_tile_sim.v: $(BUILD)/tile/views/llrc_tile_typical.lib scripts/sim_netlist.py
 	@$(PYTHON) scripts/sim_netlist.py $(BUILD)/tile/views/llrc_tile.v $@
 
-# Early and late clock-to-output delays, for the top's repair of hold across
-# the tile edge, which the model's one arc a pin cannot give
+# Early and late clock-to-output delays, and each input's setup slack against
+# its slew, for the top's repair across the tile edge, which the model's one
+# arc a pin cannot give
 TILE_ARC_CORNERS := slow fast
 
 $(BUILD)/tile/arcs.hash: $(BUILD)/tile/views.hash FORCE
@@ -164,8 +165,13 @@ $(BUILD)/tile/views/llrc_tile_%.arcs: $(BUILD)/tile/arcs.hash $(BUILD)/tile/view
 	    $(OPENROAD) -no_init -no_splash -exit flow/tile/edge_arcs.tcl > $(BUILD)/tile/logs/arcs_$*.log 2>&1 \
 	    || { tail -40 $(BUILD)/tile/logs/arcs_$*.log; exit 1; }
 
+# The same session writes the input table
+$(BUILD)/tile/views/llrc_tile_%.inslew: $(BUILD)/tile/views/llrc_tile_%.arcs
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
 tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/tile/views/llrc_tile_$(corner).lib) $(BUILD)/tile/views/llrc_tile.lef \
-    $(BUILD)/tile/views/llrc_tile_sim.v $(foreach corner,$(TILE_ARC_CORNERS),$(BUILD)/tile/views/llrc_tile_$(corner).arcs)
+    $(BUILD)/tile/views/llrc_tile_sim.v \
+    $(foreach corner,$(TILE_ARC_CORNERS),$(BUILD)/tile/views/llrc_tile_$(corner).arcs $(BUILD)/tile/views/llrc_tile_$(corner).inslew)
 .PHONY: tile-views
 
 # ----------------------------------------------------------------------------

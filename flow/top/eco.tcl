@@ -211,6 +211,152 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Setup into the tiles
+# ----------------------------------------------------------------------------
+# The tile's model gives each input one setup constraint an edge, a single
+# value, and the first cell behind most inputs is a hold buffer whose delay
+# grows with its input's slew. R14 A's rising path into u_tile_3/re_valid
+# read -0.4 ps flat at the slow corner, at 129.7 ps of slew, where this
+# stage read it at +60.5 ps (run S10); the tile's own constraint there is
+# 64.9 ps over the model's, 14.2 ps of it at any slew (run X24). The tile
+# lists the model's constraint less its own for each input and edge at a
+# range of slews (edge_arcs.tcl). A path into a tile counts its setup slack
+# with that difference at its pin's edge and slew, at both corners, and each
+# round takes every cell on the paths still under the margin one flavour
+# faster, which also steepens the edge at the pin.
+proc eco_read_inslew {file} {
+    set slews {}
+    set table {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[lindex $line 0] eq "slews"} {
+            set slews [lrange $line 2 end]
+            continue
+        }
+        if {[llength $slews] < 2 || [llength $line] != [llength $slews] + 2
+            || [lindex $line 1] ni {rise fall}} {
+            utl::error FLW 86 "unreadable line in $file: $line"
+        }
+        dict set table [lindex $line 0] [lindex $line 1] [lrange $line 2 end]
+    }
+    close $handle
+    if {![dict size $table]} {
+        utl::error FLW 87 "$file lists no tile input"
+    }
+    return [list $slews $table]
+}
+
+# The loss at one slew: linear between the listed slews and along the last
+# step beyond them, and never a gain
+proc eco_slew_loss {slews losses slew} {
+    set last [expr {[llength $slews] - 1}]
+    for {set i 1} {$i <= $last} {incr i} {
+        if {$slew <= [lindex $slews $i] || $i == $last} {
+            set s0 [lindex $slews [expr {$i - 1}]]
+            set s1 [lindex $slews $i]
+            set d0 [lindex $losses [expr {$i - 1}]]
+            set d1 [lindex $losses $i]
+            return [expr {min(0.0, $d0 + ($d1 - $d0) * ($slew - $s0) / double($s1 - $s0))}]
+        }
+    }
+}
+
+set eco_inslew {}
+set eco_worst_loss 0.0
+foreach corner {slow fast} {
+    dict set eco_inslew $corner [eco_read_inslew $::env(TILE_VIEWS)/llrc_tile_$corner.inslew]
+    dict for {pin edges} [lindex [dict get $eco_inslew $corner] 1] {
+        dict for {edge losses} $edges {
+            foreach loss $losses {
+                set eco_worst_loss [expr {max($eco_worst_loss, -$loss)}]
+            }
+        }
+    }
+}
+set eco_input_pins {}
+foreach tile [get_cells u_tile_*] {
+    foreach pin [dict keys [lindex [dict get $eco_inslew slow] 1]] {
+        lappend eco_input_pins [get_pins [get_full_name $tile]/$pin]
+    }
+}
+
+# Paths into the tiles whose setup slack with the loss is under the margin,
+# as {slacks cells}: the worst counted slack of each tile pin over both
+# corners and edges, and the cells of the path that gave it, read at once,
+# since the next search frees the path objects (a path end kept past it
+# stopped the stage with signal 11 in run X24). Paths are looked for down
+# to half as much again as the worst listed loss, for pins driven beyond the
+# listed slews.
+proc eco_edge_setup {} {
+    set slacks {}
+    set cells {}
+    foreach corner {slow fast} {
+        lassign [dict get $::eco_inslew $corner] slews table
+        foreach edge {rise fall} {
+            foreach end [find_timing_paths -path_delay max -corner $corner -${edge}_to $::eco_input_pins \
+                             -group_path_count 5000 -endpoint_path_count 1 \
+                             -slack_max [expr {$::eco_setup_margin + 1.5 * $::eco_worst_loss}]] {
+                set pin  [[$end vertex] pin]
+                set name [get_full_name $pin]
+                if {![regexp {^u_tile_\d+/(.*)$} $name -> port] || ![dict exists $table $port $edge]} {
+                    continue
+                }
+                set loss  [eco_slew_loss $slews [dict get $table $port $edge] [get_property $pin slew_max_$edge]]
+                set slack [expr {[get_property $end slack] + $loss}]
+                if {$slack < $::eco_setup_margin && (![dict exists $slacks $name] || $slack < [dict get $slacks $name])} {
+                    dict set slacks $name $slack
+                    dict set cells $name [lindex [eco_path_cells [list $end]] 0]
+                }
+            }
+        }
+    }
+    return [list $slacks $cells]
+}
+
+proc eco_edge_setup_state {slacks} {
+    if {![dict size $slacks]} {
+        utl::report [format "ECO: tile edge setup, no input under %.1f ps" $::eco_setup_margin]
+        return
+    }
+    set worst 1e9
+    dict for {name slack} $slacks {
+        set worst [expr {min($worst, $slack)}]
+    }
+    utl::report [format "ECO: tile edge setup, %d inputs under %.1f ps, worst %.1f ps" \
+                     [dict size $slacks] $::eco_setup_margin $worst]
+}
+
+proc eco_edge_setup_repair {label} {
+    lassign [eco_edge_setup] slacks cells
+    eco_edge_setup_state $slacks
+    for {set round 1} {$round <= $::eco_rounds && [dict size $slacks]} {incr round} {
+        set moves {}
+        foreach path_cells [dict values $cells] {
+            foreach cell $path_cells {
+                set inst [lindex $cell 0]
+                set name [$inst getName]
+                set candidate [eco_flavour [[$inst getMaster] getName] $::eco_faster]
+                if {$candidate ne "" && ![dict exists $moves $name]} {
+                    dict set moves $name $candidate
+                }
+            }
+        }
+        if {![dict size $moves]} {
+            break
+        }
+        eco_swap $moves
+        eco_state "$label round $round ([dict size $moves])"
+        lassign [eco_edge_setup] slacks cells
+        eco_edge_setup_state $slacks
+    }
+}
+
+eco_edge_setup_repair "edge setup"
+
+# ----------------------------------------------------------------------------
 # Capture clock
 # ----------------------------------------------------------------------------
 # An endpoint still under the margin whose path has no faster flavour left
@@ -473,6 +619,10 @@ for {set trial 1} {$trial <= 24 && [dict size $edge]} {incr trial} {
                          $setup_after $hold_after [eco_edge_worst $edge_after]]
     }
 }
+
+# The hold rounds above judge a cell's room on the model's setup slack, so
+# setup into the tiles is counted again after them, and repaired again
+eco_edge_setup_repair "edge setup after hold"
 
 # ----------------------------------------------------------------------------
 # Changes

@@ -30,7 +30,7 @@ TILE_GDS     ?= $(BUILD)/tile/9_final.gds
 
 top_FLOW      = flow/top/setup.tcl flow/top/pins.tcl $(FLOW_LIB) $(top_SDC)
 top_VIEWS     = $(wildcard $(TILE_VIEWS)/llrc_tile.lef $(TILE_VIEWS)/llrc_tile_*.lib)
-TILE_ARCS     = $(TILE_VIEWS)/llrc_tile_slow.arcs $(TILE_VIEWS)/llrc_tile_fast.arcs
+TILE_ARCS     = $(foreach corner,slow fast,$(TILE_VIEWS)/llrc_tile_$(corner).arcs $(TILE_VIEWS)/llrc_tile_$(corner).inslew)
 
 # ----------------------------------------------------------------------------
 # Synthesis, shared by both revisions
