@@ -559,9 +559,14 @@ the tile's timing model. That model gives each input pin the cells' own
 slew limit of 320 ps, so that the top's repair and sign-off hold the nets
 into the tiles to it. The model has one clock-to-output arc per output pin,
 taken from the late analysis, so the top's hold from a tile reads up to
-about 40 ps better on the model than flat. The top's repair on the routed
-database therefore takes each output's early delay from the tile itself,
-and the flat timing check across the hierarchy is the judge of those paths.
+about 40 ps better on the model than flat. Its setup constraint at each
+input is one value an edge, 13 to 28 ps under the tile's own at the slow
+corner, and the hold buffer behind most inputs adds about 0.35 ps of delay
+per ps of input slew, which the single value leaves out. The top's repair on
+the routed database therefore takes each output's early delay, and each
+input's setup constraint at the slew that the top drives it with, from the
+tile itself, and the flat timing check across the hierarchy is the judge of
+those paths.
 Timing is signed off at the targets below.
 
 ==================================  ==========================================

@@ -32,8 +32,10 @@ set_routing_layers -signal $min_signal_layer-$router_ceiling_layer -clock $min_c
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 set_global_routing_layer_adjustment $router_ceiling_layer 1.0
 
-# M7 stays open over the tiles (router.tcl)
+# M7 stays open over the tiles, but not along the top's straps there, and
+# M6 stays shut at the tiles' edges (router.tcl)
 router_open_m7
+router_close_tile_edges
 
 # The nets between the tiles and the hub run up to 600 um. Routed by
 # resistance, R2's tree gave -39 ps before repair, against -316 ps routed

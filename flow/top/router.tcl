@@ -31,3 +31,95 @@ proc router_restore_vias {} {
     }
     set ::router_via_properties {}
 }
+
+# Over a tile the detailed router has M7 alone: the tile's abstract closes
+# M1 to M6, and M8 carries power only. A net there can keep to its M7 track
+# but cannot jog, and each of the faults that R14 B's detailed route left
+# after 24 iterations was such a jog on M6 inside a tile's obstruction
+# (run R14). Two kinds of guide led there:
+# - an M7 guide along a gcell column that one of the top's M7 supply straps
+#   covers: bk_data[213] had its guide at x 111.150-111.720 over u_tile_0,
+#   on the VDD strap at 111.104-111.648, and net17613 its guide at
+#   513.570-514.140 on the one at 513.664-514.208; the gcells are 0.57 um
+#   wide and the straps 0.544 um, and the router still counted capacity
+#   in the column;
+# - an M6 guide from a channel into the gcell column that a tile's east or
+#   west obstruction edge cuts: net26800 jogged on M6 at x 148.341-148.408,
+#   inside u_tile_0's edge at 148.408, where its guide ran M6 from 148.200.
+# router_close_tile_edges takes M7's capacity off each strap's column over
+# each tile, and M6's off the gcell edge that crosses each tile's east and
+# west obstruction edge, so that no guide leads a net there.
+#
+# The router's region adjustment takes a fraction off the edges of the
+# gcells inside the region, but at its first and last gcell column and row
+# only that fraction of the region's own tracks there, never less than one
+# track but at 1.0, which leaves those gcells as they were (run X25). Each
+# region therefore reaches one gcell beyond the gcells to be closed on every
+# side, so that those lie inside it, and takes 1.0.
+proc router_close_tile_edges {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    # One gcell is 0.57 um; a reach of 0.6 um from a point takes in the
+    # gcell beyond the one that holds it
+    set reach 0.6
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+                    lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                                         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+                }
+            }
+        }
+    }
+    set closed_m7 0
+    set closed_m6 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[$inst getOrient] ne "R0"} {
+            utl::error FLW 82 "[$inst getName] is placed [$inst getOrient]; router_close_tile_edges reads R0 only"
+        }
+        lassign [$inst getLocation] origin_x origin_y
+        set obstruction ""
+        foreach box [[$inst getMaster] getObstructions] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+                set obstruction [list [expr {($origin_x + [$box xMin]) / double($dbu)}] \
+                                      [expr {($origin_y + [$box yMin]) / double($dbu)}] \
+                                      [expr {($origin_x + [$box xMax]) / double($dbu)}] \
+                                      [expr {($origin_y + [$box yMax]) / double($dbu)}]]
+            }
+        }
+        if {$obstruction eq ""} {
+            utl::error FLW 83 "[$inst getName] has no M6 obstruction"
+        }
+        lassign $obstruction x0 y0 x1 y1
+        set low  [expr {$y0 - $reach}]
+        set high [expr {$y1 + $reach}]
+        # M7: the gcell column that holds the strap's middle
+        foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            set middle [expr {($sx0 + $sx1) / 2}]
+            if {$middle <= $x0 || $middle >= $x1 || $sy0 > $y0 || $sy1 < $y1} {
+                continue
+            }
+            set_global_routing_region_adjustment \
+                [list [expr {$middle - $reach}] $low [expr {$middle + $reach}] $high] -layer M7 -adjustment 1.0
+            incr closed_m7
+        }
+        # M6: an edge belongs to the gcell on its west; at the east edge that
+        # gcell holds the obstruction's edge, at the west edge it is the one
+        # west of that
+        set_global_routing_region_adjustment \
+            [list [expr {$x0 - 2 * $reach}] $low [expr {$x0 + 0.01}] $high] -layer M6 -adjustment 1.0
+        set_global_routing_region_adjustment \
+            [list [expr {$x1 - $reach}] $low [expr {$x1 + $reach}] $high] -layer M6 -adjustment 1.0
+        incr closed_m6 2
+    }
+    utl::report "Router: M7 closed on $closed_m7 strap columns over the tiles, M6 at $closed_m6 tile edges"
+}
