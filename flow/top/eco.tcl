@@ -475,9 +475,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # difference for each output, and a path from a tile output counts its hold
 # slack less that difference, at both corners. Such a path often has no hub
 # cell but the register, so its capture clock is taken earlier: the
-# register's clock buffers or gate, one at a time, one flavour faster. A
-# trial is kept only if that path gains, and the worst setup and hold stay
-# within their margins or no worse.
+# register's clock buffers, one at a time, one flavour faster, up to eight
+# levels up, which reaches the delay buffers that balance.tcl put ahead of
+# a clock gate (u_xbar.g_source[2]'s gate has four, in L). Where
+# none of those is left, the register itself goes one flavour slower, which
+# lowers its hold constraint at a steep clock edge (SDFHx1 at the slow
+# corner: -13.6 ps in R against -10.8 ps in L at the first index) and delays
+# only its own launches; on R15 A's route the clock swaps alone left five
+# endpoints from u_tile_2 at up to -6.4 ps flat (run R15). A trial is kept
+# only if that path gains, and the worst setup and hold stay within their
+# margins or no worse.
 set eco_early_derate 0.95
 
 proc eco_read_arcs {file} {
@@ -571,7 +578,7 @@ proc eco_edge_state {edge} {
 set edge [eco_edge_hold]
 eco_edge_state $edge
 set tried {}
-for {set trial 1} {$trial <= 24 && [dict size $edge]} {incr trial} {
+for {set trial 1} {$trial <= 48 && [dict size $edge]} {incr trial} {
     set candidate_move {}
     set order {}
     dict for {register slack} $edge {
@@ -580,7 +587,7 @@ for {set trial 1} {$trial <= 24 && [dict size $edge]} {incr trial} {
     foreach entry [lsort -real -index 0 $order] {
         set register [lindex $entry 1]
         set buffer [eco_clock_driver [$block findInst $register]]
-        for {set level 0} {$level < 4 && $buffer ne ""} {incr level} {
+        for {set level 0} {$level < 8 && $buffer ne ""} {incr level} {
             set name [$buffer getName]
             set master [eco_flavour [[$buffer getMaster] getName] $eco_faster]
             if {$master ne "" && ![dict exists $tried $name]} {
@@ -588,6 +595,12 @@ for {set trial 1} {$trial <= 24 && [dict size $edge]} {incr trial} {
                 break
             }
             set buffer [eco_clock_driver $buffer]
+        }
+        if {![llength $candidate_move] && ![dict exists $tried $register]} {
+            set master [eco_flavour [[[$block findInst $register] getMaster] getName] $eco_slower]
+            if {$master ne ""} {
+                set candidate_move [list $register $master $register]
+            }
         }
         if {[llength $candidate_move]} {
             break
