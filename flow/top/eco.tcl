@@ -124,7 +124,10 @@ eco_state before
 # about 58 ps at the typical corner where the 60 ps clock-pin limit
 # applies (the slow corner's clock slew was 1.21 times the typical one's
 # at tile_filler[94]_reg on R11 A), and data nets to 300 ps against the
-# cells' 320 ps.
+# cells' 320 ps. A leaf net may also drive the tree builder's dummy loads
+# (clkload*): R15 B's clknet_leaf_88_clk_regs, with one, was passed over at
+# 78 ps, and sign-off read 63.4 ps at the typical corner at
+# tile_rst_n[6]_reg/CLK (run S11).
 set eco_clock_slew 70.0
 set eco_data_slew 300.0
 
@@ -143,7 +146,7 @@ proc eco_slow_nets {} {
                 set driver [$term getInst]
                 continue
             }
-            if {[[$term getMTerm] getName] ni {CLK clk}} {
+            if {[[$term getMTerm] getName] ni {CLK clk} && ![string match clkload* [[$term getInst] getName]]} {
                 set leaf 0
             }
             set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
