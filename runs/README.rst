@@ -133,6 +133,15 @@ R14  f9ab4d4  top B  8_route          \-        \-        \-         \-        1
 R14  f9ab4d4  top B  8_eco            +1.9      0         +3.3       \-        10   7,999
 R14  fcfd245  top A  sign-off (S10)   +14.1     0         +5.1       \-        0    7,836
 R14  fcfd245  top B  sign-off (S10)   +1.9      0         +3.3       \-        12   7,831
+R15  5fdc05b  top A  7_grt            +4.1      0         19.0       0         \-   8,023  ``top-r15-tile-edge.rst``
+R15  5fdc05b  top A  8_route          \-        \-        \-         \-        0    \-
+R15  177a452  top A  8_eco            +11.8     0         +3.9       \-        0    8,023
+R15  82667e6  top A  8_eco            +11.8     0         +3.9       \-        0    8,023
+R15  5fdc05b  top B  7_grt            +13.4     0         18.2       0         \-   7,993
+R15  5fdc05b  top B  8_route          \-        \-        \-         \-        0    \-
+R15  82667e6  top B  8_eco            +10.3     0         +0.9       \-        0    7,993
+R15  0756fc2  top A  sign-off (S11)   +11.8     0         +3.9       \-        0    7,831
+R15  0756fc2  top B  sign-off (S11)   +10.3     0         +0.9       \-        0    7,825
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -322,6 +331,28 @@ S10   fcfd245      ``make signoff`` on R14's layouts (every stamp         SIGNOF
                                                                           passed; top B FAIL on a stale pending row, with
                                                                           routing, LVS, slew, ir and levels open
 C17   650e826      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 765 s
+X24   177a452      the tile timed alone at input slews of 0 to 320 ps,    the model's setup constraints 13.0 to 28.1 ps under
+                   slow and fast corners; the repair with the input       the tile's own at 0 ps (slow), about 0.35 ps more
+                   table on a copy of R14 A's detailed route, four        per ps of slew; one input at -4.4 ps counted, 5
+                   threads                                                cells faster, flat setup +16.0 ps on the stage's
+                                                                          SPEF; see ``top-r15-tile-edge.rst``
+X25   \-           R14's guides against the top's M7 straps and the       56 (B) and 57 (A) M7 guides on a strap's column
+                   tiles' M6 obstruction edges; both global routes with   over a tile, 28 and 26 M6 guides across an
+                   regions one gcell wide (flow as 5fdc05b otherwise)     obstruction edge; the routes came out byte for byte
+                                                                          as R14's
+X26   82667e6      the repair with the deeper clock search and register   no endpoint from a tile under the 5 ps margin (33
+                   swaps on a copy of R15 A's detailed route, four        at up to -4.2 ps before), 31 trials kept; +11.8 /
+                   threads                                                +3.9 ps
+X27   82667e6      ``signoff run signoff/llrc_top.toml -D variant=revb    nothing under B's electrical and routing rows; flat
+                   --only electrical,routing``; ``make                    timing passes on both tops (A +11.8 / +5.0 / +3.9
+                   flat-timing-top_reva flat-timing-top_revb``            ps, B +17.1 / +5.4 / +0.9 ps)
+S11   0756fc2      ``make signoff`` on R15's layouts (every stamp         SIGNOFF RUN FAIL (B's clock pin slew, 63.4 ps at 4
+                   matched)                                               pins): tile OPEN (mutants); top A OPEN (ir,
+                                                                          levels), 27 passed; top B FAIL on clocks, 26
+                                                                          passed, ir and levels open; every own check passes
+X28   b312298      ``signoff run signoff/llrc_top.toml -D variant=revb    clock pin slew 60.3 ps at 2 pins (fail); slack
+                   --only clocks,slack,electrical`` on B rebuilt from     +10.3 / +0.9 ps and electrical pass
+                   the repair
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

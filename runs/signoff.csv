@@ -15,31 +15,31 @@ llrc_tile,timed_endpoints,17966
 llrc_tile,wire_length_um,138914
 llrc_top-reva,bench_llrs_per_100_cycles,4478
 llrc_top-reva,bench_readout_cycles,6
-llrc_top-reva,cell_area_um2,7836.31
+llrc_top-reva,cell_area_um2,7831.24
 llrc_top-reva,core_area_um2,128231
 llrc_top-reva,die_area_um2,138143
 llrc_top-reva,excepted_endpoints,2308
 llrc_top-reva,exceptions,20
-llrc_top-reva,hold_slack_ns,0.005075
+llrc_top-reva,hold_slack_ns,0.003933
 llrc_top-reva,max_delays_ns,0.941
 llrc_top-reva,period_ns,0.941
-llrc_top-reva,power_mw,332.693
-llrc_top-reva,setup_slack_ns,0.0141
+llrc_top-reva,power_mw,332.72
+llrc_top-reva,setup_slack_ns,0.011812
 llrc_top-reva,synth_cells,31815
 llrc_top-reva,timed_endpoints,44045
-llrc_top-reva,wire_length_um,1.01108e+06
+llrc_top-reva,wire_length_um,1.01075e+06
 llrc_top-revb,bench_llrs_per_100_cycles,4478
 llrc_top-revb,bench_readout_cycles,6
-llrc_top-revb,cell_area_um2,7830.67
+llrc_top-revb,cell_area_um2,7824.91
 llrc_top-revb,core_area_um2,117342
 llrc_top-revb,die_area_um2,127091
 llrc_top-revb,excepted_endpoints,2308
 llrc_top-revb,exceptions,20
-llrc_top-revb,hold_slack_ns,0.003312
+llrc_top-revb,hold_slack_ns,0.000926
 llrc_top-revb,max_delays_ns,0.941
 llrc_top-revb,period_ns,0.941
-llrc_top-revb,power_mw,333.464
-llrc_top-revb,setup_slack_ns,0.001897
+llrc_top-revb,power_mw,333.471
+llrc_top-revb,setup_slack_ns,0.01031
 llrc_top-revb,synth_cells,31815
 llrc_top-revb,timed_endpoints,44045
-llrc_top-revb,wire_length_um,1.02851e+06
+llrc_top-revb,wire_length_um,1.02834e+06
