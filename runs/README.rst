@@ -353,6 +353,8 @@ S11   0756fc2      ``make signoff`` on R15's layouts (every stamp         SIGNOF
 X28   b312298      ``signoff run signoff/llrc_top.toml -D variant=revb    clock pin slew 60.3 ps at 2 pins (fail); slack
                    --only clocks,slack,electrical`` on B rebuilt from     +10.3 / +0.9 ps and electrical pass
                    the repair
+C19   b312298      ``.ci/run`` from a clean clone, eight threads, at low  CI PASS in 724 s
+                   priority, partly beside X28
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
