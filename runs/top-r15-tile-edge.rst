@@ -100,7 +100,7 @@ eight threads beside the other and the detailed routes in turn on 14.
 ======================================  ====================  ====================
 Figure                                  A                     B
 ======================================  ====================  ====================
-global route, wall time                 13 min                15 min
+global route, wall time                 13 min                16 min
 global route, setup / hold              +4.1 / +19.0 ps       +13.4 / +18.2 ps
   (R14)                                 (+4.1 / +19.3 ps)     (+6.0 / +18.6 ps)
 overflow                                0                     0
