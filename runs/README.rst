@@ -355,6 +355,7 @@ X28   b312298      ``signoff run signoff/llrc_top.toml -D variant=revb    clock 
                    the repair
 C19   b312298      ``.ci/run`` from a clean clone, eight threads, at low  CI PASS in 724 s
                    priority, partly beside X28
+C20   0f72852      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 664 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
