@@ -469,6 +469,130 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold by the capture clock
+# ----------------------------------------------------------------------------
+# A path whose cells have no slower flavour left, or no setup room, stays
+# under the margin after the rounds: R16 B's scan path from
+# u_corner.g_row[3].row_llr[44]_reg through one hold buffer, both in R, to
+# tile_filler[110]_reg/SI read -2.1 ps at the fast corner, with the capture
+# clock 91 ps later than the launch clock. Its capture clock is then taken
+# earlier: the register's clock buffers, one at a time, one flavour faster,
+# up to eight levels up, which reaches the delay buffers that balance.tcl
+# put ahead of a clock gate. Where none of those is left, the register
+# itself goes one flavour slower, which lowers its hold constraint at a
+# steep clock edge (SDFHx1 at the slow corner: -13.6 ps in R against
+# -10.8 ps in L at the first index) and delays only its own launches. A
+# trial is kept only if that endpoint gains, and the worst setup and hold
+# stay within their margins or no worse. The same trials serve the hold
+# from the tiles below, with their own count of the slack.
+
+proc eco_ends_worst {ends} {
+    set value 1e9
+    dict for {name slack} $ends {
+        set value [expr {min($value, $slack)}]
+    }
+    return $value
+}
+
+proc eco_ends_state {label ends} {
+    if {![dict size $ends]} {
+        utl::report [format "ECO: %s, no endpoint under %.1f ps" $label $::eco_hold_margin]
+        return
+    }
+    utl::report [format "ECO: %s, %d endpoints under %.1f ps, worst %.1f ps" \
+                     $label [dict size $ends] $::eco_hold_margin [eco_ends_worst $ends]]
+}
+
+# Registers of the hub whose hold slack is under the margin at either
+# corner, as {register slack} with the worst of both
+proc eco_hub_hold {} {
+    set worst {}
+    foreach corner {slow fast} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 \
+                         -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
+            set term [sta::sta_to_db_pin [[$end vertex] pin]]
+            if {$term eq "NULL" || $term eq ""} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[[$inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            set name  [$inst getName]
+            set slack [get_property $end slack]
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+                dict set worst $name $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# The trials for the endpoints that MEASURE returns, up to 48
+proc eco_clock_hold {measure label} {
+    global block eco_faster eco_slower eco_setup_margin eco_hold_margin
+    set ends [$measure]
+    eco_ends_state $label $ends
+    set tried {}
+    for {set trial 1} {$trial <= 48 && [dict size $ends]} {incr trial} {
+        set candidate_move {}
+        set order {}
+        dict for {register slack} $ends {
+            lappend order [list $slack $register]
+        }
+        foreach entry [lsort -real -index 0 $order] {
+            set register [lindex $entry 1]
+            set buffer [eco_clock_driver [$block findInst $register]]
+            for {set level 0} {$level < 8 && $buffer ne ""} {incr level} {
+                set name [$buffer getName]
+                set master [eco_flavour [[$buffer getMaster] getName] $eco_faster]
+                if {$master ne "" && ![dict exists $tried $name]} {
+                    set candidate_move [list $name $master $register]
+                    break
+                }
+                set buffer [eco_clock_driver $buffer]
+            }
+            if {![llength $candidate_move] && ![dict exists $tried $register]} {
+                set master [eco_flavour [[[$block findInst $register] getMaster] getName] $eco_slower]
+                if {$master ne ""} {
+                    set candidate_move [list $register $master $register]
+                }
+            }
+            if {[llength $candidate_move]} {
+                break
+            }
+        }
+        if {![llength $candidate_move]} {
+            break
+        }
+        lassign $candidate_move name master register
+        dict set tried $name 1
+        set old_master   [[[$block findInst $name] getMaster] getName]
+        set setup_before [sta::worst_slack -max -corner slow]
+        set hold_before  [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
+        set end_before  [dict get $ends $register]
+        eco_swap [dict create $name $master]
+        set setup_after [sta::worst_slack -max -corner slow]
+        set hold_after  [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
+        set ends_after  [$measure]
+        set gained [expr {![dict exists $ends_after $register] || [dict get $ends_after $register] > $end_before}]
+        if {$gained && $setup_after >= min($setup_before, $eco_setup_margin)
+            && $hold_after >= min($hold_before, $eco_hold_margin)
+            && [eco_ends_worst $ends_after] >= min([eco_ends_worst $ends], $eco_hold_margin)} {
+            set ends $ends_after
+            eco_state "$label $name"
+            eco_ends_state $label $ends
+        } else {
+            eco_swap [dict create $name $old_master]
+            utl::report [format "ECO: %s %s undone (setup %.1f, hold %.1f, endpoints %.1f ps)" $label $name \
+                             $setup_after $hold_after [eco_ends_worst $ends_after]]
+        }
+    }
+}
+
+eco_clock_hold eco_hub_hold "hub hold"
+
+# ----------------------------------------------------------------------------
 # Hold across the tile edge
 # ----------------------------------------------------------------------------
 # The tile's model gives each output one clock-to-output arc, the late one,
@@ -477,17 +601,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # (run S8). The tile's own early and late delays (edge_arcs.tcl) give the
 # difference for each output, and a path from a tile output counts its hold
 # slack less that difference, at both corners. Such a path often has no hub
-# cell but the register, so its capture clock is taken earlier: the
-# register's clock buffers, one at a time, one flavour faster, up to eight
-# levels up, which reaches the delay buffers that balance.tcl put ahead of
-# a clock gate (u_xbar.g_source[2]'s gate has four, in L). Where
-# none of those is left, the register itself goes one flavour slower, which
-# lowers its hold constraint at a steep clock edge (SDFHx1 at the slow
-# corner: -13.6 ps in R against -10.8 ps in L at the first index) and delays
-# only its own launches; on R15 A's route the clock swaps alone left five
-# endpoints from u_tile_2 at up to -6.4 ps flat (run R15). A trial is kept
-# only if that path gains, and the worst setup and hold stay within their
-# margins or no worse.
+# cell but the register, so its capture clock is taken earlier by the
+# trials above, counted with that slack. Eight levels reach the delay
+# buffers ahead of u_xbar.g_source[2]'s gate (four, in L); on R15 A's route
+# the clock swaps alone, without the register's own swap, left five
+# endpoints from u_tile_2 at up to -6.4 ps flat (run R15).
 set eco_early_derate 0.95
 
 proc eco_read_arcs {file} {
@@ -561,80 +679,7 @@ proc eco_edge_hold {} {
     return $worst
 }
 
-proc eco_edge_worst {edge} {
-    set value 1e9
-    dict for {name slack} $edge {
-        set value [expr {min($value, $slack)}]
-    }
-    return $value
-}
-
-proc eco_edge_state {edge} {
-    if {![dict size $edge]} {
-        utl::report [format "ECO: tile edge hold, no endpoint under %.1f ps" $::eco_hold_margin]
-        return
-    }
-    utl::report [format "ECO: tile edge hold, %d endpoints under %.1f ps, worst %.1f ps" \
-                     [dict size $edge] $::eco_hold_margin [eco_edge_worst $edge]]
-}
-
-set edge [eco_edge_hold]
-eco_edge_state $edge
-set tried {}
-for {set trial 1} {$trial <= 48 && [dict size $edge]} {incr trial} {
-    set candidate_move {}
-    set order {}
-    dict for {register slack} $edge {
-        lappend order [list $slack $register]
-    }
-    foreach entry [lsort -real -index 0 $order] {
-        set register [lindex $entry 1]
-        set buffer [eco_clock_driver [$block findInst $register]]
-        for {set level 0} {$level < 8 && $buffer ne ""} {incr level} {
-            set name [$buffer getName]
-            set master [eco_flavour [[$buffer getMaster] getName] $eco_faster]
-            if {$master ne "" && ![dict exists $tried $name]} {
-                set candidate_move [list $name $master $register]
-                break
-            }
-            set buffer [eco_clock_driver $buffer]
-        }
-        if {![llength $candidate_move] && ![dict exists $tried $register]} {
-            set master [eco_flavour [[[$block findInst $register] getMaster] getName] $eco_slower]
-            if {$master ne ""} {
-                set candidate_move [list $register $master $register]
-            }
-        }
-        if {[llength $candidate_move]} {
-            break
-        }
-    }
-    if {![llength $candidate_move]} {
-        break
-    }
-    lassign $candidate_move name master register
-    dict set tried $name 1
-    set old_master   [[[$block findInst $name] getMaster] getName]
-    set setup_before [sta::worst_slack -max -corner slow]
-    set hold_before  [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
-    set edge_before  [dict get $edge $register]
-    eco_swap [dict create $name $master]
-    set setup_after [sta::worst_slack -max -corner slow]
-    set hold_after  [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
-    set edge_after  [eco_edge_hold]
-    set gained [expr {![dict exists $edge_after $register] || [dict get $edge_after $register] > $edge_before}]
-    if {$gained && $setup_after >= min($setup_before, $eco_setup_margin)
-        && $hold_after >= min($hold_before, $eco_hold_margin)
-        && [eco_edge_worst $edge_after] >= min([eco_edge_worst $edge], $eco_hold_margin)} {
-        set edge $edge_after
-        eco_state "edge hold $name"
-        eco_edge_state $edge
-    } else {
-        eco_swap [dict create $name $old_master]
-        utl::report [format "ECO: edge hold %s undone (setup %.1f, hold %.1f, edge %.1f ps)" $name \
-                         $setup_after $hold_after [eco_edge_worst $edge_after]]
-    }
-}
+eco_clock_hold eco_edge_hold "edge hold"
 
 # The hold rounds above judge a cell's room on the model's setup slack, so
 # setup into the tiles is counted again after them, and repaired again

@@ -4,6 +4,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/router.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/top/balance.tcl
 
 stage_open 6_cts.odb placement 1
 
@@ -111,6 +113,19 @@ proc routed_parasitics {name {rc kit_set_rc}} {
     stage_read_sdc
 }
 
+# Clock leaves slow on the route are split as the clock-tree stage splits
+# them (balance.tcl), on the route's estimate with the platform's values
+# and at the clock-tree stage's bound. The placement estimate cannot see
+# a detour: R15 B's leaf clknet_leaf_88_clk_regs (BUFx8, 21 sinks over
+# 51 um) read 52.1 ps at its far sinks on placement, 63.8 ps on the global
+# route, where it runs north to the hub's M6 at y = 163 um and back, and
+# 71.4 ps extracted (60.3 ps at the typical corner, over sign-off's 60 ps).
+# No other leaf of either top read over 55 ps on the route (largest: A
+# 50.8 ps, B 53.4 ps), and over the leaves above 45 ps there, extraction
+# read at most 1.22 times the route's figure (run X29).
+set clock_split_bound 55.0
+set clock_split_gap   20.0
+
 proc routed_repair {name} {
     global_route -start_incremental -resistance_aware
     estimate_parasitics -global_routing
@@ -124,6 +139,14 @@ proc routed_repair {name} {
 
     global_route -start_incremental -resistance_aware
     routed_parasitics $name
+    if {[balance_split_leaves $::clock_split_bound $::clock_split_gap]} {
+        # The split's nets are routed and the estimate written again, since
+        # the nets that it changed have no parasitics from the SPEF read
+        detailed_placement
+        global_route -end_incremental -resistance_aware
+        global_route -start_incremental -resistance_aware
+        routed_parasitics $name
+    }
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
     unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
     repair_timing -hold -hold_margin $::hold_margin -verbose
