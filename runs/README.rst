@@ -142,6 +142,12 @@ R15  5fdc05b  top B  8_route          \-        \-        \-         \-        0
 R15  82667e6  top B  8_eco            +10.3     0         +0.9       \-        0    7,993
 R15  0756fc2  top A  sign-off (S11)   +11.8     0         +3.9       \-        0    7,831
 R15  0756fc2  top B  sign-off (S11)   +10.3     0         +0.9       \-        0    7,825
+R16  df2d2c8  top B  7_grt            +13.4     0         17.7       0         \-   7,994  ``top-r16-route-leaf-split.rst``
+R16  df2d2c8  top B  8_route          \-        \-        \-         \-        0    \-
+R16  df2d2c8  top A  8_eco            +11.8     0         +5.1       \-        0    8,023
+R16  df2d2c8  top B  8_eco            +9.2      0         +5.1       \-        0    7,994
+R16  e3ae614  top A  sign-off (S12)   +11.8     0         +5.1       \-        0    7,831
+R16  e3ae614  top B  sign-off (S12)   +9.2      0         +5.1       \-        0    7,825
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -356,6 +362,22 @@ X28   b312298      ``signoff run signoff/llrc_top.toml -D variant=revb    clock 
 C19   b312298      ``.ci/run`` from a clean clone, eight threads, at low  CI PASS in 724 s
                    priority, partly beside X28
 C20   0f72852      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 664 s
+X29   30a7d52      every clock leaf of both tops read at the slow corner  slowest leaf 53.5 / 50.8 / 60.1 ps on A and 54.7 /
+                   on R15's clock-tree databases (placement parasitics),  63.8 / 71.4 ps on B; only B's
+                   global-route databases (each round's SPEF) and final   clknet_leaf_88_clk_regs over 55 ps on the route;
+                   databases (extracted SPEF)                             see ``top-r16-route-leaf-split.rst``
+X30   df2d2c8      ``signoff run signoff/llrc_top.toml -D                 clock pin slew 44.2 ps (A) and 44.7 ps (B); B's
+                   variant=VARIANT --only clocks,slack,electrical`` on    clock check failed only on its pending row; B's
+                   both tops; ``make flat-timing``                        electrical 1 pin at 0.410 ns; slack +11.8 / +5.1
+                                                                          and +9.2 / +5.1 ps; flat timing passes
+X31   \-           a slew check and repair after the last global route    2 pins over 320 ps on the route's estimate (580.7
+                   (not committed), on R16 B's clock-tree database        ps at a clock gate's scan enable); the repair found
+                   outside the build folder, four threads                 18 violations, inserted 1 buffer and left the 2
+                                                                          pins
+S12   e3ae614      ``make signoff`` on R16's layouts (every stamp         SIGNOFF RUN PASS: tile OPEN (mutants); top A OPEN
+                   matched)                                               (ir, levels), 27 passed; top B OPEN (ir,
+                                                                          electrical, levels), 26 passed; every own check
+                                                                          passes
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

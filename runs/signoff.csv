@@ -20,26 +20,26 @@ llrc_top-reva,core_area_um2,128231
 llrc_top-reva,die_area_um2,138143
 llrc_top-reva,excepted_endpoints,2308
 llrc_top-reva,exceptions,20
-llrc_top-reva,hold_slack_ns,0.003933
+llrc_top-reva,hold_slack_ns,0.005092
 llrc_top-reva,max_delays_ns,0.941
 llrc_top-reva,period_ns,0.941
-llrc_top-reva,power_mw,332.72
+llrc_top-reva,power_mw,332.722
 llrc_top-reva,setup_slack_ns,0.011812
 llrc_top-reva,synth_cells,31815
 llrc_top-reva,timed_endpoints,44045
 llrc_top-reva,wire_length_um,1.01075e+06
 llrc_top-revb,bench_llrs_per_100_cycles,4478
 llrc_top-revb,bench_readout_cycles,6
-llrc_top-revb,cell_area_um2,7824.91
+llrc_top-revb,cell_area_um2,7825.49
 llrc_top-revb,core_area_um2,117342
 llrc_top-revb,die_area_um2,127091
 llrc_top-revb,excepted_endpoints,2308
 llrc_top-revb,exceptions,20
-llrc_top-revb,hold_slack_ns,0.000926
+llrc_top-revb,hold_slack_ns,0.005095
 llrc_top-revb,max_delays_ns,0.941
 llrc_top-revb,period_ns,0.941
-llrc_top-revb,power_mw,333.471
-llrc_top-revb,setup_slack_ns,0.01031
+llrc_top-revb,power_mw,333.454
+llrc_top-revb,setup_slack_ns,0.009245
 llrc_top-revb,synth_cells,31815
 llrc_top-revb,timed_endpoints,44045
-llrc_top-revb,wire_length_um,1.02834e+06
+llrc_top-revb,wire_length_um,1.02836e+06
