@@ -378,6 +378,8 @@ S12   e3ae614      ``make signoff`` on R16's layouts (every stamp         SIGNOF
                    matched)                                               (ir, levels), 27 passed; top B OPEN (ir,
                                                                           electrical, levels), 26 passed; every own check
                                                                           passes
+                   one global route of four threads outside the build
+                   folder
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
