@@ -378,6 +378,7 @@ S12   e3ae614      ``make signoff`` on R16's layouts (every stamp         SIGNOF
                    matched)                                               (ir, levels), 27 passed; top B OPEN (ir,
                                                                           electrical, levels), 26 passed; every own check
                                                                           passes
+C21   d09160c      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS in 617 s
                    one global route of four threads outside the build
                    folder
 ====  ===========  =====================================================  ===================================================
