@@ -158,6 +158,114 @@ proc routed_repair {name} {
 
 routed_repair routed
 routed_repair rerouted
+
+# ----------------------------------------------------------------------------
+# Slew after the last route
+# ----------------------------------------------------------------------------
+# Each round's slew repair is followed by a route and by the setup and hold
+# repair, and neither is checked for slew again. R16 B's last route put
+# net28105, a scan-enable net that the second round's slew repair had made,
+# on M2 and M3 alone: 580.7 ps on that route's own estimate, and 0.410 ns
+# extracted, at u_corner.g_row[2].u_row_gate.u_cell/SE, 93 um from its
+# BUFx16f (runs X30, X31). A third slew repair found it and left it over,
+# since the repair judges the net on its own wire model, in which the
+# BUFx16f drives it within the limit (run X31). So where the last route's
+# estimate, on the platform's values, puts a load over the cells' 320 ps,
+# the net's loads over 20 um from its driver move to a buffer halfway
+# between the driver and their centre, and the changed nets are routed.
+set far_load_limit    320.0
+set far_load_distance  20.0
+set far_load_buffer   BUFx4_ASAP7_75t_R
+
+proc far_load_nets {limit} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        set slow   0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+                continue
+            }
+            set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $limit} {
+                set slow 1
+            }
+        }
+        if {$slow && $driver ne ""} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+kit_set_rc
+estimate_parasitics -global_routing
+stage_read_sdc
+set far_nets [far_load_nets $far_load_limit]
+utl::report "Nets with a load over $far_load_limit ps after the last route: [llength $far_nets]"
+if {[llength $far_nets]} {
+    global_route -start_incremental -resistance_aware
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $far_load_buffer]
+    set count  0
+    foreach net $far_nets {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set far {}
+        set sx 0
+        set sy 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            lassign [[$term getInst] getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) > $far_load_distance * $dbu} {
+                lappend far $term
+                incr sx $x
+                incr sy $y
+            }
+        }
+        if {![llength $far]} {
+            utl::report "Net [$net getName]: no load over $far_load_distance um from its driver"
+            continue
+        }
+        # The buffer and its net are made in the database, as the clock
+        # leaf split makes them: OpenROAD's insert_buffer stopped with a
+        # segmentation fault in its naming of the new cell (run X32)
+        set bx [expr {round(($dx + double($sx) / [llength $far]) / 2.0)}]
+        set by [expr {round(($dy + double($sy) / [llength $far]) / 2.0)}]
+        set buffer [odb::dbInst_create $block $master far_load_$count]
+        set wire   [odb::dbNet_create $block far_load_net_$count]
+        $wire setSigType SIGNAL
+        [clock_input_term $buffer] connect $net
+        [clock_output_term $buffer] connect $wire
+        foreach term $far {
+            $term disconnect
+            $term connect $wire
+        }
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        utl::report [format "Net %s: %d loads to far_load_%d at (%.1f, %.1f) um" [$net getName] [llength $far] \
+                         $count [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+        incr count
+    }
+    detailed_placement
+    global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/7_grt.congestion_far.rpt -verbose
+    kit_set_rc
+    estimate_parasitics -global_routing
+    stage_read_sdc
+    utl::report "Nets with a load over $far_load_limit ps after the far-load buffers: [llength [far_load_nets $far_load_limit]]"
+}
 global_connect
 
 write_guides $build_dir/7_grt.guide
