@@ -381,6 +381,9 @@ S12   e3ae614      ``make signoff`` on R16's layouts (every stamp         SIGNOF
 C21   d09160c      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS in 617 s
                    one global route of four threads outside the build
                    folder
+X32   e34d5f7      both global routes with a buffer halfway to the far    B: 1 net, 1 load moved, 0 nets over after, +13.4 /
+                   loads of a net over 320 ps after the last route,       +18.4 ps; A: no net over, global route unchanged
+                   outside the build folder, eight threads each           byte for byte
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

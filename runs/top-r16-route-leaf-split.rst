@@ -1,5 +1,5 @@
 =============================================================================
-Runs X29 to X31, R16 and S12: clock leaves on the route and hold by the clock
+Runs X29 to X32, R16 and S12: clock leaves on the route and hold by the clock
 =============================================================================
 
 Run X29: the leaf that the placement estimate missed
@@ -181,3 +181,32 @@ all 17 chains, the targets, the reset check and the supply sources pass on
 both tops. DRC ran on 286 of A's 1,426 windows and 261 of B's 1,302.
 signoff 1.6d's drop analysis reads the same as in S11 on both tops, and
 the ``tool:`` rows stand.
+
+Run X32: a buffer halfway to the far loads
+==========================================
+
+Commit e34d5f7 takes X31's check further: after the second round, each
+signal net with a load over 320 ps on the last route's estimate (platform
+values) moves its loads over 20 um from the driver to a BUFx4 (in R) placed
+halfway between the driver and their centre, and the changed nets are
+routed and counted again. OpenROAD's ``insert_buffer`` stopped with a
+segmentation fault in its naming of the new cell on the first try, so the
+buffer and its net are made in the database, as the clock leaf split makes
+them. Both global routes were built outside the build folder on eight
+threads each:
+
+=====================================  ====================  ====================
+Figure                                 A                     B
+=====================================  ====================  ====================
+nets over the limit, last route        0                     1 (``net28105``)
+loads moved                            \-                    1, to (329.5, 148.8)
+nets over the limit, after             \-                    0
+global route, setup / hold             +4.1 / +19.0 ps       +13.4 / +18.4 ps
+=====================================  ====================  ====================
+
+A's global route came out byte for byte the same as R15's. B's came out
+byte for byte the same when ``make`` rebuilt it in the build folder. B has
+not been routed in detail with it for this record: ``runs/signoff.csv``
+and the figures of R16, X30 and S12 above come from R16's layouts, built
+by the flow of commit e3ae614.
+
