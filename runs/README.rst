@@ -384,6 +384,8 @@ C21   d09160c      ``.ci/run`` from a clean clone, eight threads, beside  CI PAS
 X32   e34d5f7      both global routes with a buffer halfway to the far    B: 1 net, 1 load moved, 0 nets over after, +13.4 /
                    loads of a net over 320 ps after the last route,       +18.4 ps; A: no net over, global route unchanged
                    outside the build folder, eight threads each           byte for byte
+C22   41fc787      ``.ci/run`` from a clean clone, eight threads, at low  CI PASS in 1,789 s
+                   priority beside the detailed route of B
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
