@@ -148,6 +148,9 @@ R16  df2d2c8  top A  8_eco            +11.8     0         +5.1       \-        0
 R16  df2d2c8  top B  8_eco            +9.2      0         +5.1       \-        0    7,994
 R16  e3ae614  top A  sign-off (S12)   +11.8     0         +5.1       \-        0    7,831
 R16  e3ae614  top B  sign-off (S12)   +9.2      0         +5.1       \-        0    7,825
+R17  e34d5f7  top B  7_grt            +13.4     0         18.4       0         \-   7,994  ``top-r16-route-leaf-split.rst``
+R17  e34d5f7  top B  8_route          \-        \-        \-         \-        0    \-
+R17  e34d5f7  top B  8_eco            +10.7     0         +5.1       \-        0    7,994
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -386,6 +389,9 @@ X32   e34d5f7      both global routes with a buffer halfway to the far    B: 1 n
                    outside the build folder, eight threads each           byte for byte
 C22   41fc787      ``.ci/run`` from a clean clone, eight threads, at low  CI PASS in 1,789 s
                    priority beside the detailed route of B
+X33   e34d5f7      ``signoff run signoff/llrc_top.toml -D variant=revb    no pin over the slew limit (electrical failed only
+                   --only clocks,slack,electrical`` on R17 B; ``make      on its pending row); clock pin slew 46.3 ps; slack
+                   flat-timing-top_revb``                                 +10.7 / +5.1 ps; flat +17.1 / +2.7 / +4.8 ps
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

@@ -1,6 +1,6 @@
-=============================================================================
-Runs X29 to X32, R16 and S12: clock leaves on the route and hold by the clock
-=============================================================================
+===============================================================================
+Runs X29 to X33, R16, R17 and S12: clock leaves on the route, hold by the clock
+===============================================================================
 
 Run X29: the leaf that the placement estimate missed
 =====================================================
@@ -205,8 +205,36 @@ global route, setup / hold             +4.1 / +19.0 ps       +13.4 / +18.4 ps
 =====================================  ====================  ====================
 
 A's global route came out byte for byte the same as R15's. B's came out
-byte for byte the same when ``make`` rebuilt it in the build folder. B has
-not been routed in detail with it for this record: ``runs/signoff.csv``
-and the figures of R16, X30 and S12 above come from R16's layouts, built
-by the flow of commit e3ae614.
+byte for byte the same when ``make`` rebuilt it in the build folder
+(R17). ``runs/signoff.csv`` and the figures of R16, X30 and S12 above
+come from R16's layouts, built by the flow of commit e3ae614.
+
+Run R17 and X33: revision B with the far-load buffer
+====================================================
+
+R17 is ``make build/top_revb/9_final.odb`` at commit e34d5f7: B's global
+route (15 min), detailed route (14 threads, partly beside CI run C22) and
+flavour repair. X33 is sign-off's clock, slack and electrical checks on
+its final database and ``make flat-timing-top_revb``.
+
+======================================  ==========================================
+Figure                                  B
+======================================  ==========================================
+global route, setup / hold              +13.4 / +18.4 ps, no overflow
+detailed route                          0 at iteration 9, 59 min, 26.0 GB peak
+flavour repair, before                  -76.4 / -10.8 ps
+flavour repair, after                   +10.7 / +5.1 ps, 185 cells swapped
+sign-off electrical                     no pin over the slew limit; failed only
+                                        on its pending row
+sign-off clocks                         pass, clock pin slew 46.3 ps, port skew
+                                        37.9 ps
+sign-off slack                          +10.7 / +5.1 ps
+flat setup, slow                        +17.1 ps
+flat hold, slow / fast                  +2.7 / +4.8 ps
+======================================  ==========================================
+
+B's electrical row was removed from ``signoff/pending``. ``make signoff``
+has not run on R17, so ``runs/signoff.csv`` keeps S12's figures, and the
+layout pictures are R16's.
+
 
