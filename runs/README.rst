@@ -392,6 +392,7 @@ C22   41fc787      ``.ci/run`` from a clean clone, eight threads, at low  CI PAS
 X33   e34d5f7      ``signoff run signoff/llrc_top.toml -D variant=revb    no pin over the slew limit (electrical failed only
                    --only clocks,slack,electrical`` on R17 B; ``make      on its pending row); clock pin slew 46.3 ps; slack
                    flat-timing-top_revb``                                 +10.7 / +5.1 ps; flat +17.1 / +2.7 / +4.8 ps
+C23   84b57b4      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 634 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
