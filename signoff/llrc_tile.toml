@@ -80,3 +80,13 @@ reason = "rows wrap at L; Ncb is carried for the descriptor but not used inside 
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "no tile logic depends on test mode; scan_en alone opens the clock gates in shift"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# The top's bench reaches the tile only through the hub. This bench drives the
+# tile's own ports with descriptors and fills that the hub never sends.
+[[extra_bench]]
+top      = "llrc_tile_tb"
+files    = ["tb/tile/llrc_tile_tb.sv"]
+plusargs = ["+test=wrap", "+test=high_filler", "+test=reserve", "+test=depth"]
