@@ -151,6 +151,9 @@ R16  e3ae614  top B  sign-off (S12)   +9.2      0         +5.1       \-        0
 R17  e34d5f7  top B  7_grt            +13.4     0         18.4       0         \-   7,994  ``top-r16-route-leaf-split.rst``
 R17  e34d5f7  top B  8_route          \-        \-        \-         \-        0    \-
 R17  e34d5f7  top B  8_eco            +10.7     0         +5.1       \-        0    7,994
+R16  0386dff  top A  sign-off (S14)   +11.8     0         +5.1       \-        0    7,831  ``signoff-s13-s14.rst``
+R17  0386dff  top B  sign-off (S14)   +10.7     0         +5.1       \-        0    7,826
+T7   0386dff  tile   sign-off (S14)   +17.1     0         +6.9       \-        0    3,592
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -393,6 +396,17 @@ X33   e34d5f7      ``signoff run signoff/llrc_top.toml -D variant=revb    no pin
                    --only clocks,slack,electrical`` on R17 B; ``make      on its pending row); clock pin slew 46.3 ps; slack
                    flat-timing-top_revb``                                 +10.7 / +5.1 ps; flat +17.1 / +2.7 / +4.8 ps
 C23   84b57b4      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 634 s
+M9    b8d097a      ``signoff run signoff/llrc_tile.toml --only            29 of 30 caught (26 needed), 18 of 20 in control;
+                   bench,coverage,mutants -j 3`` outside the build        survivor 4 not reachable at any input; see
+                   folder, with the tile testbench of ``tb/tile/``        ``bench-m9-tile-bench.rst``
+                   before its fill targets, not yet committed
+S13   b8d097a      ``make signoff`` on R16 A and R17 B (every layout      SIGNOFF RUN FAIL: the tile's run read the tile
+                   stamp matched after A's global route, rebuilt byte     testbench from the working tree and failed on its
+                   for byte)                                              pending row; tops A and B OPEN (ir, levels), 27
+                                                                          passed each; every own check passes
+S14   0386dff      ``make signoff`` on the same layouts, with the tile    SIGNOFF RUN PASS: tile **SIGNOFF PASS**; top A and
+                   testbench committed                                    B OPEN (ir), 28 passed each; every own check
+                                                                          passes; see ``signoff-s13-s14.rst``
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

@@ -30,16 +30,16 @@ llrc_top-reva,timed_endpoints,44045
 llrc_top-reva,wire_length_um,1.01075e+06
 llrc_top-revb,bench_llrs_per_100_cycles,4478
 llrc_top-revb,bench_readout_cycles,6
-llrc_top-revb,cell_area_um2,7825.49
+llrc_top-revb,cell_area_um2,7825.6
 llrc_top-revb,core_area_um2,117342
 llrc_top-revb,die_area_um2,127091
 llrc_top-revb,excepted_endpoints,2308
 llrc_top-revb,exceptions,20
-llrc_top-revb,hold_slack_ns,0.005095
+llrc_top-revb,hold_slack_ns,0.005114
 llrc_top-revb,max_delays_ns,0.941
 llrc_top-revb,period_ns,0.941
-llrc_top-revb,power_mw,333.454
-llrc_top-revb,setup_slack_ns,0.009245
+llrc_top-revb,power_mw,333.455
+llrc_top-revb,setup_slack_ns,0.01071
 llrc_top-revb,synth_cells,31815
 llrc_top-revb,timed_endpoints,44045
-llrc_top-revb,wire_length_um,1.02836e+06
+llrc_top-revb,wire_length_um,1.02838e+06
