@@ -407,6 +407,9 @@ S13   b8d097a      ``make signoff`` on R16 A and R17 B (every layout      SIGNOF
 S14   0386dff      ``make signoff`` on the same layouts, with the tile    SIGNOFF RUN PASS: tile **SIGNOFF PASS**; top A and
                    testbench committed                                    B OPEN (ir), 28 passed each; every own check
                                                                           passes; see ``signoff-s13-s14.rst``
+C24   247e179      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS in 683 s
+                   a rebuild of both tops' placement and clock tree and
+                   the tile's detailed route outside the build folder
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
