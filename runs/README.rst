@@ -410,6 +410,11 @@ S14   0386dff      ``make signoff`` on the same layouts, with the tile    SIGNOF
 C24   247e179      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS in 683 s
                    a rebuild of both tops' placement and clock tree and
                    the tile's detailed route outside the build folder
+X34   b8d097a      a clean clone in an empty build folder: ``make         every stage of the tile and both tops the same, GDS
+                   tile-final tile-views``, then ``make -j2               and SPEF apart from their dates; the clean tile's
+                   top_reva-final top_revb-final`` on copies of the       views equal the copies; see
+                   build folder's tile views; every output compared byte  ``clean-x34-rebuild.rst``
+                   for byte with the build folder's
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

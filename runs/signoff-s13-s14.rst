@@ -84,3 +84,27 @@ top-level bench counts for mutants, and it catches 24 of the tile's 30
 (80%, against 85%), so a release run of the tile would fail there. DRC ran
 on the windows that sign-off draws (36 of the tile's 105, 286 of A's 1,426
 and 261 of B's 1,302), not on the whole die.
+
+Worst paths
+===========
+
+The worst paths of S14's sign-off runs (func mode, from each run's
+``report.json``) are listed below. Shift mode reads the same hold paths.
+
+=====  ======  =========  =========================================================================
+Level  Check   Slack      Path
+=====  ======  =========  =========================================================================
+tile   setup   +17.1 ps   ``u_bank/g_macro[1].u_sram.u_macro/rdata_out[18]`` to
+                          ``u_bank/g_macro[0].u_sram.u_macro/wdata_in[22]`` (slow)
+tile   hold    +6.9 ps    ``u_stream/held[63]_reg/QN`` to ``u_demap/part_unit[52]_reg/SI`` (fast)
+A      setup   +11.8 ps   ``datapath_rst_n_reg/QN`` to ``u_xbar.g_arbiter[4].u_arbiter.last[4]_reg/D``
+                          (slow)
+A      hold    +5.1 ps    ``u_sym_in.input_data[36]_reg/QN`` to ``symbols[18]_reg/SI`` (fast)
+B      setup   +10.7 ps   ``u_tile_6/rq_tile[4]`` to ``rq_pop[0]_reg/D`` (slow)
+B      hold    +5.1 ps    ``u_corner.g_row[3].row_llr[46]_reg/QN`` to ``st_llr[190]_reg/D`` (fast)
+=====  ======  =========  =========================================================================
+
+The tile's worst setup path runs from one register-file macro's read data
+to another's write data in the bank's forwarding, and rests on the macro's
+typical-only timing view, so it is an estimate. B's worst setup path starts
+at a tile output, whose delay the tile's timing model gives.
