@@ -415,6 +415,7 @@ X34   b8d097a      a clean clone in an empty build folder: ``make         every 
                    top_reva-final top_revb-final`` on copies of the       views equal the copies; see
                    build folder's tile views; every output compared byte  ``clean-x34-rebuild.rst``
                    for byte with the build folder's
+C25   b522f34      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 676 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
