@@ -5,6 +5,7 @@ module llrc_block_ctrl (
     input  logic           clk,
     input  logic           rst_n,
     input  logic           scan_en,
+    input  logic           port_enable,
 
     // Fabric side, held while the start request is up
     input  logic           start_request,
@@ -202,8 +203,13 @@ module llrc_block_ctrl (
                 status_length_error <= 1'b0;
                 status_bad_request  <= 1'b0;
             end else begin
-                if ((state == RECEIVE) && received) begin
+                // Held off in the cycle before a core reset, so that the
+                // fabric never sees RECEIVED rise together with the reset.
+                if ((state == RECEIVE) && received && port_enable) begin
                     status_received <= 1'b1;
+                end
+                if ((state == RELEASE) && (release_count == 4'd15)) begin
+                    status_received <= 1'b0;
                 end
                 if (length_error) begin
                     status_length_error <= 1'b1;

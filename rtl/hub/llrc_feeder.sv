@@ -107,7 +107,7 @@ module llrc_feeder (
             bad_request    <= 1'b0;
             cb             <= 4'd0;
         end else begin
-            ldpc_req_ready <= port_enable && readout_open && (state == IDLE) && !accept;
+            ldpc_req_ready <= port_enable && readout_open && !release_pending && (state == IDLE) && !accept;
             bad_request    <= check_bad;
             case (state)
                 IDLE: begin

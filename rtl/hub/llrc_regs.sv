@@ -312,8 +312,8 @@ module llrc_regs (
                 block_open    <= 1'b1;
             end
 
-            // Block outcome
-            if (block_open && received_seen && !received_before) begin
+            // Block outcome, ABORTED when a core reset is seen no later
+            if (block_open && core_running && received_seen && !received_before) begin
                 block_open       <= 1'b0;
                 events_set[DONE] <= 1'b1;
             end
@@ -325,7 +325,7 @@ module llrc_regs (
             if (release_pending && release_ack_seen) begin
                 release_pending      <= 1'b0;
                 events_set[RELEASED] <= 1'b1;
-                if (block_open && !(received_seen && !received_before)) begin
+                if (block_open && !(core_running && received_seen && !received_before)) begin
                     block_open          <= 1'b0;
                     events_set[ABORTED] <= 1'b1;
                 end

@@ -9,6 +9,7 @@ module llrc_sym_in (
     // Block state and descriptors
     input  logic           port_enable,
     input  logic           receiving,
+    input  logic           release_pending,
     input  logic [3:0]     cb_last_index,
     input  logic [5:0]     slot_last_index,
     input  logic [271:0]   symbols,
@@ -206,7 +207,7 @@ module llrc_sym_in (
     logic next_short;
 
     assign any_full   = |rq_full;
-    assign open_now   = port_enable && receiving && !input_done && !flushing;
+    assign open_now   = port_enable && receiving && !release_pending && !input_done && !flushing;
     assign next_short = (cb_left < 17'd16) && !cb_final;
 
     always_comb begin
@@ -223,7 +224,7 @@ module llrc_sym_in (
     assign ready_continue = open_now && !any_full && !will_split
                             && !(count_end && slot_final)
                             && (!claim_after_continue || (available > {1'b0, claims}));
-    assign ready_last     = open_now && !any_full && !slot_final && !skip_after_last
+    assign ready_last     = open_now && !any_full && !will_split && !slot_final && !skip_after_last
                             && (available > {1'b0, claims});
 
     always_ff @(posedge clk) begin
