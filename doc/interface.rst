@@ -394,7 +394,8 @@ DONE        All words of all slots of the block have been written. STATUS.RECEIV
 ERROR       A descriptor check failed at the write.
 ABORTED     The core was seen in reset at the write, or a core reset was seen while the start
             was pending or while its block was active and not yet DONE, or the block was
-            released before DONE.
+            released before DONE. A core reset that the fabric sees at the same ``hclk``
+            edge as RECEIVED gives ABORTED.
 ==========  =================================================================================
 
 A core reset after DONE ends the block without a further event. After a fabric
@@ -412,7 +413,8 @@ that still waits for its code block to become readable when the release reaches
 the core is answered with one beat of zero LLRs and ``ldpc_last``, without
 STATUS.BAD_REQUEST, because an abandoned code block never becomes readable.
 A release before
-the block is RECEIVED abandons the block, which ends with ABORTED. A release
+the block is RECEIVED abandons the block, which ends with ABORTED unless a
+fabric reset came after its start (section 4.2). A release
 that finds no active block is acknowledged at once. In each case
 RELEASE_PENDING clears and EVENTS.RELEASED is set when the fabric sees the
 acknowledge, and STATUS.ACTIVE and STATUS.RECEIVED clear. A RELEASE while
@@ -458,7 +460,8 @@ No ``sym_last`` on the beat that holds symbol NSYM-1   at that beat, the next be
 ==========================
 
 A request is taken at a ``clk`` edge at which ``ldpc_req_valid`` and
-``ldpc_req_ready`` are both high, and ``ldpc_req_cb`` is sampled there.
+``ldpc_req_ready`` are both high, and ``ldpc_req_cb`` is sampled there. A
+request that has not been taken may be changed or withdrawn.
 ``ldpc_req_ready`` is high when the feeder is idle and a block is active and not
 clearing, and does not depend on ``ldpc_req_cb``. It is low while the feeder
 serves a request, and from the time a release reaches the core until the next
@@ -532,7 +535,9 @@ below with their outcome, or with the statement that their order is free.
    * - START and RELEASE
      - A RELEASE acts on the block that is active when it reaches the core. A
        START written together with a RELEASE, or after it, reaches the core
-       after that RELEASE, and a pending START never holds up a RELEASE.
+       after that RELEASE, and a pending START never holds up a RELEASE. A
+       START written before a RELEASE and still pending may reach the core
+       before or after it.
    * - START while START_PENDING is set, RELEASE while RELEASE_PENDING is set
      - Ignored.
    * - Event set in the cycle in which software clears it
@@ -561,7 +566,8 @@ accesses during and right after each reset have the outcomes below.
        IRQ_ENABLE, START_PENDING and RELEASE_PENDING are 0, and the
        descriptors keep their values. A start or release that was pending is
        withdrawn, unless the core had already taken it, which STATUS then
-       shows. The core takes a withdrawn start only while ``hresetn`` is still
+       shows. A release still waiting for a readout is withdrawn, and the
+       block stays active. The core takes a withdrawn start only while ``hresetn`` is still
        low, so no descriptor write after the reset reaches its copy.
    * - ``rst_n`` alone
      - ``sym_ready``, ``ldpc_req_ready`` and ``ldpc_valid`` are low, and a
@@ -617,8 +623,9 @@ cfg_ncb       in   15     Ncb.
 cfg_len       in   15     L, the non-filler length.
 cfg_fstart    in   15     FS, the first filler position.
 cfg_fcount    in   14     F, the filler count.
-cfg_clear     in   1      One-cycle pulse that clears all 512 words in 128 cycles. Nothing
-                          else uses the bank during the clear.
+cfg_clear     in   1      One-cycle pulse that clears all 512 words in the 128 cycles after
+                          the pulse, and the bank may be used from the 129th. Nothing else
+                          uses the bank during the clear.
 ============  ===  =====  ================================================================
 
 9.3 Demapper lane

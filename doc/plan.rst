@@ -39,7 +39,7 @@ Output                            64 LLRs of 6 bits per cycle
 Modulation                        QPSK, 16QAM, 64QAM and 256QAM
 Grant                             up to 16 code blocks, 8 slots per transmission and 8 transmissions
 Throughput                        at least 40 of the 48 LLRs offered per cycle at 64QAM, sustained
-Readout latency                   first beat at most 7 cycles after the request, without contention
+Readout latency                   first beat in the seventh cycle after the request's, uncontended
 Cells (first synthesis)           17,062 per tile and 27,768 in the hub, 164,264 in all
 ================================  ====================================================================
 
@@ -83,7 +83,8 @@ Stream engine       4,000  Follows the circular-buffer position of one interleav
                            aligned words with a lane mask. A beat whose positions jump at the filler or
                            at Ncb can complete three words, so the engine writes two into the FIFO and
                            holds the third for the next cycle. The last word of each segment is marked
-                           as its end and is sent even when no lane in it is written.
+                           as its end and is sent even when no lane in it is written. Other words in
+                           which no lane is written are left out.
 Request FIFO        6,500  Holds ``DEPTH`` entries of 69 bits (eight LLRs, lane mask, local address,
                            destination tile and segment end). It takes two words per cycle, shows its
                            first three entries to the hub from registers and raises a registered
@@ -329,20 +330,20 @@ The latencies below count cycles between the cycles in which a signal is on a
 port. A beat is accepted in cycle ``n`` when ``sym_valid`` and ``sym_ready`` are
 both high in it.
 
-======================================================  ===================================
+======================================================  ==========================================
 Step                                                    Latency
-======================================================  ===================================
+======================================================  ==========================================
 Beat accepted to ``re_`` at the tiles                   3 cycles
 ``re_`` to ``dm_``                                      5 cycles
 ``dm_`` to ``st_``                                      2 cycles
-``st_`` to its words in the FIFO                        4 cycles at most
+``st_`` to its words on ``rq_``                         4 cycles, 5 for the third word of a beat
 ``rq_full`` to ``sym_ready`` low                        1 cycle
 Grant registered at edge e to ``rq_pop`` high           cycle e
 ``rq_pop`` to the popped word on ``rq_``                2 cycles
 Popped word on ``rq_`` to ``bk_``                       2 cycles
 ``bk_`` in cycle n to the macro read                    edge n+2, written at edge n+3
 ``rd_`` in cycle n to the macro read                    edge n+2, ``rd_data`` in cycle n+3
-======================================================  ===================================
+======================================================  ==========================================
 
 Every tile input is driven by a hub register of its own for that tile, with no
 logic between the register and the pin, so that the register can be placed by
@@ -373,8 +374,10 @@ descriptor copy takes.
 
 A beat accepted in cycle ``n`` thus reaches the stream engines in cycle
 ``n + 10`` and has its words in the FIFO by cycle ``n + 14``. The almost-full
-threshold is ``DEPTH - RESERVE`` entries, counted over the FIFO entries and
-the words held in the stream engine. ``DEPTH`` and ``RESERVE`` are parameters
+threshold is ``DEPTH - RESERVE`` entries, counted over the FIFO entries left
+after a pop, the words that the stream engine holds or is writing, and the most
+words that the beat in flight can still complete, words with no lane written
+included. ``DEPTH`` and ``RESERVE`` are parameters
 of ``llrc_tile``.
 
 The flag is registered from that count, so the count is at most
@@ -490,6 +493,9 @@ Edge   Where   Step
 6      hub     rotation and fill into an output register, ``ldpc_valid`` high in cycle 6
 =====  ======  ===========================================================================
 
+The request is taken in the cycle before edge 0, so ``ldpc_valid`` is high in
+the seventh cycle after the cycle in which the request is taken.
+
 A grant registered at edge ``e`` reads its macro at edge ``e+6``, and a group
 address registered at edge ``h`` reads at edge ``h+2``. The hold is set at the
 edge at which the readout starts, which is the request's edge or, for a code
@@ -553,7 +559,8 @@ Status levels and core reset          to ``hclk``  two-stage synchronizer, each 
 
 All crossing paths and the paths from ``rst_n`` are constrained to a maximum
 delay of one core period. The ``clk`` pin sits near the middle of the north edge.
-Each tile builds its own clock tree from its ``clk`` pin, and the top balances
+``hclk`` may stop while no START or RELEASE is pending, and STATUS and
+EVENTS follow once it runs again. Each tile builds its own clock tree from its ``clk`` pin, and the top balances
 the tiles' clock pins against the hub's registers with the insertion delay of
 the tile's timing model. That model gives each input pin the cells' own
 slew limit of 320 ps, so that the top's repair and sign-off hold the nets
