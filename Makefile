@@ -190,6 +190,42 @@ scan-check-tile: $(BUILD)/tile/9_final.odb
 	$(PYTHON) scripts/scan_shift.py $(BUILD)/tile/9_final.v --top llrc_tile --build $(BUILD)/scan/tile
 
 # ----------------------------------------------------------------------------
+# Throughput over a spread of 64QAM grants
+# ----------------------------------------------------------------------------
+# A measurement, not part of sign-off or CI. The testbench is built with the
+# options of the sign-off bench check and runs the named grants and
+# SWEEP_GRANTS random ones drawn from SWEEP_SEED. The table goes to
+# $(SWEEP_OUT)/sweep.txt and the whole log to sweep.log, and is kept even
+# when a grant fails its data check, which then ends the run.
+VERILATOR    ?= verilator
+SWEEP_SEED   ?= 1
+SWEEP_GRANTS ?= 40
+SWEEP_OUT     = $(BUILD)/throughput
+BENCH_RTL     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+$(SWEEP_OUT)/obj/bench: design.json $(wildcard rtl/*.sv rtl/*/*.sv rtl/*/*.v tb/*.sv tb/*.svh)
+	@mkdir -p $(SWEEP_OUT)
+	@echo "[throughput] build"
+	@$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(SWEEP_OUT)/obj --cc --main --exe \
+	    --prefix Vbench --top-module llrc_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	    --output-split-cfuncs 1000 -Itb -Irtl/common -Irtl/tile -Irtl/hub -Irtl -I. \
+	    rtl/common/fakeregfile_128x64.v tb/icg_model.sv $(BENCH_RTL) tb/llrc_tb.sv \
+	    > $(SWEEP_OUT)/build.log 2>&1 || { tail -20 $(SWEEP_OUT)/build.log; exit 1; }
+	@$(MAKE) -s -C $(SWEEP_OUT)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	    >> $(SWEEP_OUT)/build.log 2>&1 || { tail -20 $(SWEEP_OUT)/build.log; exit 1; }
+
+throughput-sweep: $(SWEEP_OUT)/obj/bench
+	@echo "[throughput] seed $(SWEEP_SEED), $(SWEEP_GRANTS) random grants"
+	@$< +verilator+seed+1 +test=throughput +seed=$(SWEEP_SEED) +grants=$(SWEEP_GRANTS) \
+	    +watchdog_us=100000 +period_ns=0.941 > $(SWEEP_OUT)/sweep.log 2>&1; \
+	grep -E "^(GRANT|SWEEP)" $(SWEEP_OUT)/sweep.log > $(SWEEP_OUT)/sweep.txt; \
+	cat $(SWEEP_OUT)/sweep.txt; \
+	grep -q "^BENCH PASS" $(SWEEP_OUT)/sweep.log || { grep -E "^ERROR" $(SWEEP_OUT)/sweep.log; exit 1; }
+
+.PHONY: throughput-sweep
+
+# ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 include flow/top/top.mk

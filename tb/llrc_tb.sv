@@ -233,6 +233,7 @@ module llrc_tb;
   `include "llrc_tb_bus.svh"
   `include "llrc_tb_stream.svh"
   `include "llrc_tb_tests.svh"
+  `include "llrc_tb_sweep.svh"
 
   // ==========================================================================
   // Resets
@@ -383,6 +384,8 @@ module llrc_tb;
       test_random();
     else if (test_name == "pipeline")
       test_pipeline();
+    else if (test_name == "throughput")
+      test_throughput();
     else
       fail({"unknown test ", test_name});
 
