@@ -416,6 +416,13 @@ X34   b8d097a      a clean clone in an empty build folder: ``make         every 
                    build folder's tile views; every output compared byte  ``clean-x34-rebuild.rst``
                    for byte with the build folder's
 C25   b522f34      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 676 s
+B8    4827cb3      ``signoff run signoff/llrc_top.toml --only             all pass, 12 runs, 4,478 LLRs per 100 cycles, 6
+                   lock,design,bench`` on the mended hub                  cycles
+M10   4827cb3      ``signoff run signoff/llrc_top.toml --only             both pass, 28 of 30 caught (26 needed), 19 of 20 in
+                   coverage,mutants`` on the mended hub                   control
+W1    db44737      ``make throughput-sweep`` (seed 1, six named and 40    least 3,341 (named) and 3,431 (random), median
+                   random 64QAM grants)                                   3,894.5, 30 of 40 random under 4,000; see
+                                                                          ``throughput-w1-sweep.rst``
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

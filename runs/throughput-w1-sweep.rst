@@ -14,12 +14,11 @@ correctly.
 The run was ``make throughput-sweep`` with the defaults ``SWEEP_SEED=1`` and
 ``SWEEP_GRANTS=40``, which runs
 ``build/throughput/obj/bench +verilator+seed+1 +test=throughput +seed=1
-+grants=40 +watchdog_us=100000 +period_ns=0.941``. The RTL was that of commit
-b58b12a with an uncommitted repair of the hub in the working tree
-(``llrc_block_ctrl.sv``, ``llrc_feeder.sv``, ``llrc_regs.sv``,
-``llrc_sym_in.sv`` and ``llrc_top.sv``). The make target took 3 min 54 s, of
-which the simulation took 3.4 s and the build the rest. All 46 grants passed
-their data checks and the run ended with ``BENCH PASS``. The testbench as
++grants=40 +watchdog_us=100000 +period_ns=0.941``, at commit db44737, whose
+RTL is that of commit 4827cb3. The make target took 4 min 27 s, of which the
+simulation took a few seconds and the Verilator build the rest. All 46 grants
+passed their data checks and the run ended with ``BENCH PASS``. The same
+table came from the same RTL before it was committed, and the testbench as
 built by ``signoff run signoff/llrc_top.toml --only bench`` prints the same
 table, and the 12 runs of that check still pass.
 
