@@ -49,6 +49,12 @@ each with E below Ncb. It counts the LLRs taken over the input phase, from the
 first beat offered to the last beat taken, while the clear and the readouts are
 reported apart. The testbench reports it as the figure ``llrs_per_100_cycles``
 (at least 4,000) and the uncontended readout latency as ``readout_cycles``.
+The figure is measured on one grant of the class, BG1 with Zc = 96,
+Ncb = 6,336 and F = 72, four code blocks of 1,001, 1,001, 1,002 and 1,002
+symbols and 2 slots x 2 transmissions on RV order 0, 2, 3, 1, which gives
+4,478. The 4,000 does not hold for every grant of the class. Over 40 random
+grants of it 30 gave less, the least 3,431 (run W1), because neighbouring
+rows that meet on one bank slice set the almost-full flags.
 
 2 Data flow and units
 =====================
