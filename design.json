@@ -67,11 +67,11 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=readout_phases",
-      "+test=readout_phases +case=workload",
       "+test=requests",
       "+test=random +seed=1",
       "+test=random +seed=2 +blocks=10",
-      "+test=pipeline"
+      "+test=pipeline",
+      "+test=hub_defects"
     ]
   },
   "spec": "doc/plan.rst",

@@ -384,6 +384,8 @@ module llrc_tb;
       test_random();
     else if (test_name == "pipeline")
       test_pipeline();
+    else if (test_name == "hub_defects")
+      test_hub_defects();
     else if (test_name == "throughput")
       test_throughput();
     else

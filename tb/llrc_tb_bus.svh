@@ -239,7 +239,8 @@
     wait_status(STATUS_CORE_RESET, 1'b0, 400, "core reset does not end");
   endtask
 
-  // Waits for DONE, ERROR or ABORTED; exactly one may be set, and it is cleared
+  // Waits for DONE, ERROR or ABORTED; exactly one may be set, it must be one of expected, and
+  // it is cleared
   task automatic wait_outcome(input logic [3:0] expected, input int limit_hclk, input string what);
     logic [31:0] events;
     logic [3:0]  outcome;
@@ -255,7 +256,7 @@
     end
     if (!$onehot(outcome))
       fail($sformatf("%s: a start ended in more than one outcome (EVENTS 0x%01h)", what, events[3:0]));
-    if (outcome != expected)
+    if ((outcome & ~expected) != 0)
       fail($sformatf("%s: outcome 0x%01h, expected 0x%01h", what, outcome, expected));
     outcomes_counted++;
     if (outcome == EVENT_DONE)

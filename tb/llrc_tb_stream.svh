@@ -146,6 +146,10 @@
   logic [383:0] stall_llr          = '0;
   logic         stall_last         = 1'b0;
 
+  // A request that waits for its code block when a release reaches the core is answered with
+  // one zero beat. Tests set read_abandoned while such a request is at the head of the queue.
+  bit           read_abandoned     = 1'b0;
+
   // ldpc_ready patterns: 0 high, 1 random, 2 first beat held off, 3 last beat held off,
   // 4 single-cycle drops, 5 one long stall in mid-block
   int   ready_mode      = 0;
@@ -162,9 +166,10 @@
     logic [5:0]  value;
     logic [5:0]  low;
     logic [5:0]  high;
-    if (cb >= blk_cb_count) begin
+    if (cb >= blk_cb_count || read_abandoned) begin
       if (llr !== '0 || last !== 1'b1)
-        fail($sformatf("request for code block %0d of %0d: beat is not one zero beat with ldpc_last", cb, blk_cb_count));
+        fail($sformatf("request for code block %0d of %0d%s: beat is not one zero beat with ldpc_last", cb, blk_cb_count,
+                       read_abandoned ? ", abandoned by a release" : ""));
       return;
     end
     beats_checked++;
@@ -188,7 +193,7 @@
   endfunction
 
   function automatic int head_beats();
-    return (read_queue_cb[0] >= blk_cb_count) ? 1 : blk_beats;
+    return (read_queue_cb[0] >= blk_cb_count || read_abandoned) ? 1 : blk_beats;
   endfunction
 
   // A request taken after DONE meets no combining, and one for a code block already read
@@ -223,6 +228,7 @@
     read_beat       = 0;
     read_first_seen = 1'b0;
     stall_pending   = 1'b0;
+    read_abandoned  = 1'b0;
     reads_done      = reads_accepted;
   endfunction
 
@@ -255,8 +261,9 @@
             check_beat(read_queue_cb[0], read_beat, ldpc_llr, ldpc_last);
             read_beat++;
             if (read_beat == head_beats()) begin
-              if (read_queue_cb[0] < blk_cb_count)
+              if (read_queue_cb[0] < blk_cb_count && !read_abandoned)
                 cb_read_seen[read_queue_cb[0]] = 1'b1;
+              read_abandoned = 1'b0;
               void'(read_queue_cb.pop_front());
               void'(read_queue_cycle.pop_front());
               void'(read_queue_bound.pop_front());

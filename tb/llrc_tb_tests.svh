@@ -1070,13 +1070,20 @@
   // Readouts against combining, queued starts and releases
   // ==========================================================================
 
+  // Case contend, then the same against the workload's traffic
   task automatic test_readout_phases;
-    string       name;
+    case_list("contend,workload");
+    foreach (list_items[index]) begin
+      if (index != 0)
+        reset_between();
+      readout_phases_case(list_items[index]);
+    end
+  endtask
+
+  task automatic readout_phases_case(input string name);
     logic [31:0] status;
     int          target;
     int          accepted_before;
-    if (!$value$plusargs("case=%s", name))
-      name = "contend";
     load_case(name);
     bus_write(ADDR_IRQ_ENABLE, 32'hF);
     setup_block();
@@ -1373,4 +1380,419 @@
       wait_released(what);
       run_block(point % 6, {what, ", next block"});
     end
+  endtask
+
+  // ==========================================================================
+  // Hub defects: early split beat, release races, status and outcome at reset
+  // ==========================================================================
+
+  // Last clk edge, counted from the hclk edge that completes a RELEASE write, at which a beat
+  // or a request may still be taken. The figure is the most that the release race reaches on
+  // a design that stops both ports once the release reaches the core.
+  localparam int RELEASE_TAKE_EDGES = 3;
+
+  // Beats taken before the release race pauses the input, and the pause
+  localparam int RACE_FIRST_BEATS = 40;
+  localparam int RACE_IDLE_CYCLES = 400;
+
+  // Release race scenarios
+  localparam int RACE_READOUT = 0;
+  localparam int RACE_IDLE    = 1;
+  localparam int RACE_WAITING = 2;
+
+  task automatic test_hub_defects;
+    bus_write(ADDR_IRQ_ENABLE, 32'hF);
+    case_list("early_split,early_split_256,release_bound,readout_end,status_release,reset_outcome");
+    foreach (list_items[index]) begin
+      if (list_items[index] == "early_split")
+        early_split_block();
+      else if (list_items[index] == "early_split_256")
+        early_split_tboms();
+      else if (list_items[index] == "release_bound")
+        release_take_bound();
+      else if (list_items[index] == "readout_end")
+        release_at_readout_end();
+      else if (list_items[index] == "status_release")
+        status_after_release();
+      else if (list_items[index] == "reset_outcome")
+        reset_meets_done();
+      else
+        fail({"unknown part of hub_defects: ", list_items[index]});
+    end
+  endtask
+
+  // The RELEASE write is timed from the bus: its address phase goes out after the first hclk
+  // edge that follows the call, so the data phase completes two edges later. One low phase of
+  // hclk is stretched to put that edge on target_ns.
+  task automatic release_write_at(input real target_ns, input string what);
+    real stretch;
+    xfer_begin();
+    forever begin
+      @(posedge hclk);
+      stretch = target_ns - $realtime - 6.0 * HCLK_HALF_NS;
+      if (stretch < 0.0)
+        fail($sformatf("%s: RELEASE cannot complete at %0.3f ns any more", what, target_ns));
+      if (stretch < 2.0 * HCLK_HALF_NS)
+        break;
+    end
+    #(HCLK_DRIVE_NS);
+    hclk_shift_ns = stretch;
+    xfer_add(1'b1, TRANS_NONSEQ, 1'b1, ADDR_CTRL, 3'd2, 3'd0, CTRL_RELEASE);
+    xfer_run(1'b0);
+    if (xfer_error[0])
+      fail({what, ": RELEASE got ERROR"});
+  endtask
+
+  // Stretches one hclk low phase so that an hclk rising edge falls on edge_ns
+  task automatic align_hclk(input real edge_ns);
+    real spare;
+    @(posedge hclk);
+    spare = edge_ns - $realtime - 2.0 * HCLK_HALF_NS;
+    if (spare < 0.0)
+      fail($sformatf("hclk cannot be moved onto %0.3f ns any more", edge_ns));
+    #(HCLK_DRIVE_NS);
+    hclk_shift_ns = spare - 2.0 * HCLK_HALF_NS * $floor(spare / (2.0 * HCLK_HALF_NS));
+  endtask
+
+  // Holds a request for cb until it is taken or offer_stop is set
+  bit offer_stop  = 1'b0;
+  bit offer_taken = 1'b0;
+
+  task automatic offer_request(input int cb);
+    offer_taken    = 1'b0;
+    ldpc_req_valid = 1'b1;
+    ldpc_req_cb    = 4'(cb);
+    while (!offer_stop) begin
+      @(posedge clk);
+      if (ldpc_req_ready === 1'b1) begin
+        offer_taken = 1'b1;
+        break;
+      end
+    end
+    #(CLK_DRIVE_NS);
+    ldpc_req_valid = 1'b0;
+    ldpc_req_cb    = 4'($urandom);
+  endtask
+
+  // Takes after a RELEASE write
+  bit     release_watch     = 1'b0;
+  bit     release_seen      = 1'b0;
+  real    release_write_ns  = 0.0;
+  int     release_edges     = 0;
+  int     release_last_take = -1;
+  int     release_last_beat = -1;
+  int     release_last_req  = -1;
+  int     release_bound     = RELEASE_TAKE_EDGES;
+  string  release_what      = "";
+  logic   ctrl_data_phase   = 1'b0;
+
+  // The write completes at the edge that ends its data phase with hready high
+  always @(posedge hclk) begin : release_write_monitor
+    if (!hresetn) begin
+      ctrl_data_phase = 1'b0;
+    end else if (hready) begin
+      if (ctrl_data_phase && hwdata[1] && release_watch && !release_seen) begin
+        release_seen      = 1'b1;
+        release_write_ns  = $realtime;
+        release_edges     = 0;
+        release_last_take = -1;
+        release_last_beat = -1;
+        release_last_req  = -1;
+      end
+      ctrl_data_phase = hsel && htrans[1] && hwrite && (haddr == ADDR_CTRL);
+    end
+  end
+
+  always @(posedge clk) begin : release_take_monitor
+    if (release_watch && release_seen && $realtime > release_write_ns) begin
+      release_edges++;
+      if (sym_valid && sym_ready === 1'b1)
+        release_last_beat = release_edges;
+      if (ldpc_req_valid && ldpc_req_ready === 1'b1)
+        release_last_req = release_edges;
+      if (release_last_beat == release_edges || release_last_req == release_edges) begin
+        release_last_take = release_edges;
+        if (release_edges > release_bound && release_last_beat == release_edges)
+          fail($sformatf("%s: beat taken at clk edge %0d after the RELEASE write, at most %0d allowed", release_what,
+                         release_edges, release_bound));
+        else if (release_edges > release_bound)
+          fail($sformatf("%s: request taken at clk edge %0d after the RELEASE write, at most %0d allowed", release_what,
+                         release_edges, release_bound));
+      end
+    end
+  end
+
+  // Slot 0 ends with sym_last on beat 15, whose lanes 4 to 7 are the first symbols of code
+  // block 1. Both code blocks are requested from the start and must hold the whole slot's sums.
+  task automatic early_split_block;
+    synth_symbols[0] = 124;
+    synth_symbols[1] = 120;
+    clear_slot_cuts();
+    slot_cut_beats[0] = 16;
+    build_case("early_split", 0, 1, 40, 2000, 0, 2, 2, 1, 8'h00, 100, -1, -1);
+    clear_slot_cuts();
+    setup_block();
+    if (!beat_crossing[15] || !beat_early[15])
+      fail("early_split: beat 15 is not an early sym_last on a code-block crossing");
+    write_start(1'b1);
+    fork
+      stream_case();
+      begin
+        read_block(0);
+        read_block(1);
+      end
+    join
+    wait_outcome(EVENT_DONE, 4000, case_name);
+    check_received(case_name);
+    release_block(case_name);
+  endtask
+
+  // 256QAM over four transmissions of four slots at half rate. Slots 3, 7 and 13 end on the
+  // crossing beat, slots 1, 5 and 10 elsewhere, and slot 2 has no sym_last. Small scales
+  // keep all sixteen contributions to a position exact.
+  task automatic early_split_tboms;
+    synth_symbols[0] = 124;
+    synth_symbols[1] = 122;
+    slot_cut_beats[1]  = 20;
+    slot_cut_beats[3]  = 16;
+    slot_cut_beats[5]  = 8;
+    slot_cut_beats[7]  = 16;
+    slot_cut_beats[10] = 25;
+    slot_cut_beats[13] = 16;
+    build_scale_limit = 12;
+    build_case("early_split_256", 3, 1, 58, 2900, 0, 2, 4, 4, 8'b01_11_10_00, 95, -1, 2);
+    build_scale_limit = 0;
+    clear_slot_cuts();
+    setup_block();
+    if (!beat_crossing[slot_first_beat[7] + 15] || !beat_early[slot_first_beat[7] + 15])
+      fail("early_split_256: slot 7 does not end early on its crossing beat");
+    stream_valid_percent = 50;
+    write_start(1'b1);
+    stream_case();
+    stream_valid_percent = 100;
+    wait_outcome(EVENT_DONE, 4000, case_name);
+    check_received(case_name);
+    read_all_blocks();
+    release_block(case_name);
+  endtask
+
+  // Code block 1 of this block takes 250 of its 265 beats, so it never becomes readable
+  // before the release, while code block 0 is complete after 15 beats
+  task automatic release_take_bound;
+    int most;
+    synth_symbols[0] = 120;
+    synth_symbols[1] = 2000;
+    build_case("release_race", 0, 0, 64, 4224, 0, 2, 1, 1, 8'h00, 100, -1, -1);
+    setup_block();
+    if (!$value$plusargs("release_bound=%d", release_bound))
+      release_bound = RELEASE_TAKE_EDGES;
+    most = -1;
+    for (int scenario = 0; scenario < 3; scenario++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        release_race(scenario, phase);
+        if (release_last_take > most)
+          most = release_last_take;
+      end
+    end
+    $display("FIGURE release_last_take_edge %0d", most);
+  endtask
+
+  // After 40 beats and a pause, the source offers the rest of the slot at full rate and the
+  // RELEASE write lands on one of three phases of clk. A readout of code block 0 is in
+  // progress, or no request is out, or a request for code block 1 waits inside. A second
+  // request is held from around the write on, which no design may take once the release has
+  // reached the core. With no request out, it is first offered one cycle before the write
+  // completes, or one or three cycles after it. The waiting request is answered with one zero
+  // beat and leaves BAD_REQUEST clear.
+  task automatic release_race(input int scenario, input int phase);
+    string what;
+    string held_text;
+    real   fraction;
+    real   target_ns;
+    int    held_cb;
+    fraction = 0.15 + 0.35 * phase;
+    if (scenario == RACE_READOUT)
+      what = "readout in progress";
+    else if (scenario == RACE_IDLE)
+      what = "no request";
+    else
+      what = "request waiting";
+    what = $sformatf("release race, %0s, clk phase %0.2f", what, fraction);
+    write_start(1'b1);
+    stream_beats(0, RACE_FIRST_BEATS);
+    sym_allowed = 1'b1;
+    clk_wait(RACE_IDLE_CYCLES);
+
+    // first request
+    held_cb = 0;
+    if (scenario == RACE_READOUT) begin
+      request_readout(0, 100);
+      held_cb = 1;
+    end else if (scenario == RACE_WAITING) begin
+      request_readout(1, 100);
+      read_abandoned = 1'b1;
+    end
+    target_ns = $realtime - CLK_DRIVE_NS + (11.0 + fraction) * clk_period_ns;
+
+    release_watch = 1'b1;
+    release_seen  = 1'b0;
+    release_what  = what;
+    offer_stop    = 1'b0;
+    fork
+      stream_beats(RACE_FIRST_BEATS, case_beat_count - RACE_FIRST_BEATS);
+      begin
+        if (scenario == RACE_IDLE)
+          #(target_ns + (2 * phase - 1) * clk_period_ns - $realtime);
+        offer_request(held_cb);
+      end
+      begin
+        release_write_at(target_ns, what);
+        if (!release_seen || release_write_ns < target_ns - 0.002 || release_write_ns > target_ns + 0.002)
+          fail($sformatf("%s: RELEASE write completed at %0.3f ns, aimed at %0.3f ns", what, release_write_ns, target_ns));
+        wait_events(EVENT_RELEASED | EVENT_ABORTED, 2000, what);
+        sym_allowed  = 1'b0;
+        stream_abort = 1'b1;
+        offer_stop   = 1'b1;
+      end
+    join
+    wait_readouts(reads_accepted, 400);
+    release_watch = 1'b0;
+    wait_outcome(EVENT_ABORTED, 0, what);
+    wait_released(what);
+    bus_expect(ADDR_STATUS, 32'h7F, 32'h0, {what, ": STATUS after the release"});
+    if (!offer_taken)
+      held_text = "held request refused";
+    else if (release_last_req < 1)
+      held_text = "held request taken before the write completed";
+    else
+      held_text = $sformatf("held request taken at edge %0d", release_last_req);
+    note($sformatf("%0s: last beat taken at clk edge %0d after the write, %0s", what, release_last_beat, held_text));
+  endtask
+
+  // Code block 1 is read out at one beat per cycle while a request for code block 0 is held.
+  // The RELEASE write completes a fraction of a cycle after beat 26 to 31 of that readout, so
+  // the release reaches the core as the readout ends. The held request must then be refused,
+  // or answered in full from the store before the release is acknowledged.
+  task automatic release_at_readout_end;
+    string what;
+    real   fraction;
+    real   first_ns;
+    int    served;
+    synth_symbols[0] = 120;
+    synth_symbols[1] = 120;
+    build_case("readout_end", 0, 1, 40, 2000, 0, 2, 1, 1, 8'h00, 100, -1, -1);
+    setup_block();
+    served = 0;
+    for (int beat = 26; beat < 32; beat++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        fraction = 0.15 + 0.35 * phase;
+        what = $sformatf("RELEASE %0.2f cycles after beat %0d of a readout", fraction, beat);
+        write_start(1'b1);
+        stream_case();
+        wait_outcome(EVENT_DONE, 4000, what);
+        request_readout(1, 100);
+        offer_stop = 1'b0;
+        fork
+          offer_request(0);
+          begin
+            forever begin
+              @(posedge clk);
+              if (ldpc_valid === 1'b1 && ldpc_ready)
+                break;
+            end
+            first_ns = $realtime;
+            release_write_at(first_ns + (beat + fraction) * clk_period_ns, what);
+            wait_events(EVENT_RELEASED, 2000, what);
+            offer_stop = 1'b1;
+          end
+        join
+        if (reads_done != reads_accepted)
+          fail({what, ": RELEASED before the answer to the held request ended"});
+        if (offer_taken)
+          note({what, ": held request taken and answered in full"});
+        served += offer_taken;
+        wait_released(what);
+      end
+    end
+    note($sformatf("held request served in %0d of 18 releases at the end of a readout", served));
+  endtask
+
+  // STATUS read once RELEASED is set, after a readout and without one
+  task automatic status_after_release;
+    string what;
+    synth_symbols[0] = MIN_SYMBOLS;
+    build_case("status_release", 0, 1, 16, 800, 0, 1, 1, 1, 8'h00, 100, -1, -1);
+    setup_block();
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 0)
+        what = "release of a received block";
+      else
+        what = "release after a readout";
+      write_start(1'b1);
+      stream_case();
+      wait_outcome(EVENT_DONE, 4000, what);
+      check_received(what);
+      if (trial != 0)
+        read_block(0);
+      bus_write(ADDR_CTRL, CTRL_RELEASE);
+      wait_events(EVENT_RELEASED, 2000, what);
+      bus_expect(ADDR_STATUS, 32'h7F, 32'h0, {what, ": STATUS once RELEASED is set"});
+      wait_released(what);
+    end
+  endtask
+
+  // rst_n falls 14 to 40 clk cycles after the last beat is taken, so that the core reset
+  // meets the block's last words, and the fabric sees it before, with or after RECEIVED. The
+  // EVENTS read follows the end of the reset and must hold exactly one of DONE and ABORTED.
+  // Each block shape gets its own offset from the rst_n edge to the next hclk edge.
+  task automatic reset_meets_done;
+    string what;
+    string outcomes;
+    real   fraction;
+    real   fall_ns;
+    real   hclk_offset_ns;
+    int    low_cycles;
+    int    done_count;
+    done_count = 0;
+    for (int shape = 0; shape < 3; shape++) begin
+      if (shape == 0) begin
+        build_small_case(1, 1);
+      end else if (shape == 1) begin
+        synth_symbols[0] = 133;
+        synth_symbols[1] = 150;
+        build_case("reset_done_2", 1, 1, 16, 800, 0, 2, 1, 1, 8'h00, 100, -1, -1);
+      end else begin
+        synth_symbols[0] = 108;
+        synth_symbols[1] = 120;
+        synth_symbols[2] = 112;
+        synth_symbols[3] = 130;
+        build_case("reset_done_4", 2, 1, 16, 800, 0, 4, 1, 1, 8'h00, 100, -1, -1);
+      end
+      setup_block();
+      hclk_offset_ns = 0.31 + 0.83 * shape;
+      outcomes       = "";
+      for (int delay = 14; delay <= 40; delay++) begin
+        fraction   = 0.13 + 0.25 * (delay % 4);
+        low_cycles = 2 + delay % 5;
+        what = $sformatf("%s: rst_n falls %0d cycles after the last beat", case_name, delay);
+        write_start(1'b1);
+        stream_case();
+        fall_ns = $realtime - CLK_DRIVE_NS + (delay + fraction) * clk_period_ns;
+        align_hclk(fall_ns + hclk_offset_ns);
+        #(fall_ns - $realtime);
+        rst_n = 1'b0;
+        repeat (low_cycles) @(posedge clk);
+        #(fraction * clk_period_ns);
+        rst_n = 1'b1;
+        wait_core_out_of_reset();
+        wait_outcome(EVENT_DONE | EVENT_ABORTED, 400, what);
+        if (block_done_seen)
+          done_count++;
+        outcomes = {outcomes, block_done_seen ? "D" : "A"};
+        bus_expect(ADDR_STATUS, 32'h7F, 32'h0, {what, ": STATUS after the reset"});
+      end
+      note($sformatf("%s: outcomes for rst_n 14 to 40 cycles after the last beat (D for DONE, A for ABORTED): %s",
+                     case_name, outcomes));
+    end
+    note($sformatf("core reset at the end of a block: %0d of 81 starts ended in DONE, the others in ABORTED", done_count));
   endtask
