@@ -407,7 +407,10 @@ it.
 -----------
 
 CTRL.RELEASE sets RELEASE_PENDING and requests a release. Once the request
-reaches the core, no further readout request is taken. The core releases the
+reaches the core, no further beat or readout request is taken. The last beat
+or request is taken at the third ``clk`` edge after the ``hclk`` edge that
+completes the RELEASE write, or at the fourth when the synchronizer resolves
+a cycle late, and none after it. The core releases the
 active block after any readout in progress has sent its last beat. A request
 that still waits for its code block to become readable when the release reaches
 the core is answered with one beat of zero LLRs and ``ldpc_last``, without
@@ -427,7 +430,8 @@ is acknowledged when the core leaves reset, as a release with no active block.
 A beat is taken at a ``clk`` edge at which ``sym_valid`` and ``sym_ready`` are
 both high. The source may change or withdraw a beat that has not been taken.
 ``sym_ready`` is high only while the active block receives symbols and no tile
-is almost full. It is low in reset, outside RECEIVE and after the last slot. It
+is almost full. It is low in reset, outside RECEIVE, after the last slot and
+once a release has reached the core (section 4.3). It
 can also fall for a few cycles after a beat that crosses a code-block edge, and
 after an early ``sym_last`` while the hub skips the code blocks left out. Once a
 slot of the block has ended with an early ``sym_last``, it can also fall ahead of
@@ -464,8 +468,8 @@ A request is taken at a ``clk`` edge at which ``ldpc_req_valid`` and
 request that has not been taken may be changed or withdrawn.
 ``ldpc_req_ready`` is high when the feeder is idle and a block is active and not
 clearing, and does not depend on ``ldpc_req_cb``. It is low while the feeder
-serves a request, and from the time a release reaches the core until the next
-block has cleared the store.
+serves a request, and from the time a release reaches the core (section 4.3)
+until the next block has cleared the store.
 
 A request for a code block that is not yet readable waits inside until the
 code block's segment of the last slot has been written, and is then served. A

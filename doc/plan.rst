@@ -307,7 +307,8 @@ RELEASE     low             low                 the datapath has been reset and 
 ==========  ==============  ==================  ==============================================================
 
 In RECEIVE, ``sym_ready`` follows the rules of the symbol input given in the
-interface document. It depends only on the running block, so a start that is
+interface document, and is low from the time a release reaches the core while
+the release waits for a readout. It depends only on the running block, so a start that is
 pending never lowers it, and the running block's beats continue until its last
 slot.
 
