@@ -423,6 +423,10 @@ M10   4827cb3      ``signoff run signoff/llrc_top.toml --only             both p
 W1    db44737      ``make throughput-sweep`` (seed 1, six named and 40    least 3,341 (named) and 3,431 (random), median
                    random 64QAM grants)                                   3,894.5, 30 of 40 random under 4,000; see
                                                                           ``throughput-w1-sweep.rst``
+B9    7c79c02      ``signoff run signoff/llrc_top.toml --only             all pass: 12 runs, coverage 99.47% and 98.38%, 28
+                   lock,design,bench,coverage,mutants`` with run          of 30 and 19 of 20 caught; every new test fails on
+                   ``hub_defects``; each test alone on the RTL of         the old RTL; see ``bench-b9-hub-defects.rst``
+                   b58b12a and 4827cb3
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
