@@ -427,6 +427,8 @@ B9    7c79c02      ``signoff run signoff/llrc_top.toml --only             all pa
                    lock,design,bench,coverage,mutants`` with run          of 30 and 19 of 20 caught; every new test fails on
                    ``hub_defects``; each test alone on the RTL of         the old RTL; see ``bench-b9-hub-defects.rst``
                    b58b12a and 4827cb3
+C26   871d7a7      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS in 741 s
+                   the tile's detailed route
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
