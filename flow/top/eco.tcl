@@ -13,7 +13,7 @@
 source [file dirname [info script]]/setup.tcl
 
 kit_read_liberty {slow fast}
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_fix.odb
 kit_set_rc
 kit_dont_use
 set block [ord::get_db_block]
@@ -593,6 +593,97 @@ proc eco_clock_hold {measure label} {
 eco_clock_hold eco_hub_hold "hub hold"
 
 # ----------------------------------------------------------------------------
+# Hold into the tiles
+# ----------------------------------------------------------------------------
+# The model's hold constraint at a tile input is about 94 ps at the fast
+# corner. On R18 A's route, paths from the hub's st_llr registers into
+# u_tile_4 and u_tile_5 read down to -16.6 ps extracted, against +19.2 ps
+# on the global route, with every cell of the path already in R. The
+# tile's clock is then taken earlier: the buffers ahead of its clk pin,
+# one at a time, one flavour faster, up to eight levels up. A trial is kept
+# only if that tile's inputs gain and the worst setup, the hub's hold and
+# the hold from the tiles stay within their margins or no worse.
+proc eco_tile_hold {} {
+    set worst {}
+    foreach corner {slow fast} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 400 \
+                         -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
+            set term [sta::sta_to_db_pin [[$end vertex] pin]]
+            if {$term eq "NULL" || $term eq ""} {
+                continue
+            }
+            set inst [$term getInst]
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set name  [$inst getName]
+            set slack [get_property $end slack]
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+                dict set worst $name $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc eco_tile_clock_hold {label} {
+    global block eco_faster eco_setup_margin eco_hold_margin
+    set ends [eco_tile_hold]
+    eco_ends_state $label $ends
+    set tried {}
+    for {set trial 1} {$trial <= 32 && [dict size $ends]} {incr trial} {
+        set candidate_move {}
+        set order {}
+        dict for {tile slack} $ends {
+            lappend order [list $slack $tile]
+        }
+        foreach entry [lsort -real -index 0 $order] {
+            set tile [lindex $entry 1]
+            set buffer [eco_clock_driver [$block findInst $tile]]
+            for {set level 0} {$level < 8 && $buffer ne ""} {incr level} {
+                set name [$buffer getName]
+                set master [eco_flavour [[$buffer getMaster] getName] $eco_faster]
+                if {$master ne "" && ![dict exists $tried $name]} {
+                    set candidate_move [list $name $master $tile]
+                    break
+                }
+                set buffer [eco_clock_driver $buffer]
+            }
+            if {[llength $candidate_move]} {
+                break
+            }
+        }
+        if {![llength $candidate_move]} {
+            break
+        }
+        lassign $candidate_move name master tile
+        dict set tried $name 1
+        set old_master   [[[$block findInst $name] getMaster] getName]
+        set setup_before [sta::worst_slack -max -corner slow]
+        set hub_before   [eco_ends_worst [eco_hub_hold]]
+        set edge_before  [eco_ends_worst [eco_edge_hold]]
+        set end_before   [dict get $ends $tile]
+        eco_swap [dict create $name $master]
+        set setup_after [sta::worst_slack -max -corner slow]
+        set hub_after   [eco_ends_worst [eco_hub_hold]]
+        set edge_after  [eco_ends_worst [eco_edge_hold]]
+        set ends_after  [eco_tile_hold]
+        set gained [expr {![dict exists $ends_after $tile] || [dict get $ends_after $tile] > $end_before}]
+        if {$gained && $setup_after >= min($setup_before, $eco_setup_margin)
+            && $hub_after >= min($hub_before, $eco_hold_margin)
+            && $edge_after >= min($edge_before, $eco_hold_margin)} {
+            set ends $ends_after
+            eco_state "$label $name"
+            eco_ends_state $label $ends
+        } else {
+            eco_swap [dict create $name $old_master]
+            utl::report [format "ECO: %s %s undone (setup %.1f, hub hold %.1f, edge hold %.1f ps)" $label $name \
+                             $setup_after $hub_after $edge_after]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Hold across the tile edge
 # ----------------------------------------------------------------------------
 # The tile's model gives each output one clock-to-output arc, the late one,
@@ -680,6 +771,7 @@ proc eco_edge_hold {} {
 }
 
 eco_clock_hold eco_edge_hold "edge hold"
+eco_tile_clock_hold "tile input hold"
 
 # The hold rounds above judge a cell's room on the model's setup slack, so
 # setup into the tiles is counted again after them, and repaired again
@@ -726,9 +818,9 @@ stage_report 8_eco
 # Extraction dropped the detailed route's patch wires from this session's
 # database, and a database saved from it failed sign-off's route check on
 # M2 to M7 (run S7). The swaps are therefore made again on a fresh copy of
-# the detailed route, which is written instead.
+# the routed database (route_fix.tcl), which is written instead.
 set copy [odb::dbDatabase_create]
-odb::read_db $copy $build_dir/8_route.odb
+odb::read_db $copy $build_dir/8_fix.odb
 set copy_block [[$copy getChip] getBlock]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
