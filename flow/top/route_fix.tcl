@@ -6,9 +6,9 @@
 # clear. Where its report names a net, that net's guides are replaced by
 # the ones listed below for the revision and net, and the detailed route
 # runs again from the guides: it reads no wire of the routed database, so
-# the whole top is routed again, as deterministic as the first time. A net
-# in the report with no guides listed stops the stage. Where the report is
-# empty the routed database is copied.
+# the whole top is routed again, as deterministic as the first time. Where
+# no net of the report has guides listed, the routed database is copied and
+# its violations stand.
 
 source [file dirname [info script]]/setup.tcl
 
@@ -68,12 +68,20 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-if {![llength $nets]} {
-    utl::report "Route fix: no net in violation, database copied"
+utl::report "Route fix: [llength $nets] nets in violation: $nets"
+set listed {}
+foreach name $nets {
+    if {[dict exists $fix_guides $variant $name]} {
+        lappend listed $name
+    } else {
+        utl::warn FLW 93 "route fix: no guides listed for $name of $variant, its violations stand"
+    }
+}
+if {![llength $listed]} {
+    utl::report "Route fix: no listed net, database copied"
     file copy -force $build_dir/8_route.odb $build_dir/8_fix.odb
     exit
 }
-utl::report "Route fix: [llength $nets] nets in violation: $nets"
 
 # ----------------------------------------------------------------------------
 # New guides
@@ -83,10 +91,7 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
-foreach name $nets {
-    if {![dict exists $fix_guides $variant $name]} {
-        utl::error FLW 90 "route fix: no guides listed for $name of $variant"
-    }
+foreach name $listed {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         utl::error FLW 91 "route fix: no net $name"
