@@ -429,6 +429,8 @@ B9    7c79c02      ``signoff run signoff/llrc_top.toml --only             all pa
                    b58b12a and 4827cb3
 C26   871d7a7      ``.ci/run`` from a clean clone, eight threads, beside  CI PASS in 741 s
                    the tile's detailed route
+C27   bd70861      ``.ci/run`` from a clean clone, eight threads at the   CI PASS in 1,835 s
+                   lowest priority, beside B's detailed route
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
