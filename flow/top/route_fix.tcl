@@ -77,8 +77,13 @@ foreach name $nets {
         utl::warn FLW 93 "route fix: no guides listed for $name of $variant, its violations stand"
     }
 }
-if {![llength $listed]} {
-    utl::report "Route fix: no listed net, database copied"
+# The reroute stopped in its third iteration on R18 A with DRT-1231 (no
+# access point) on u_feeder.g_output[0].held_value[128]_reg/SE, a pin of a
+# net whose wires it had not touched, so it stays off until the stage also
+# frees such nets' wires and routes again.
+set fix_reroute 0
+if {![llength $listed] || !$fix_reroute} {
+    utl::report "Route fix: database copied, violations of [llength $nets] nets stand"
     file copy -force $build_dir/8_route.odb $build_dir/8_fix.odb
     exit
 }
