@@ -154,6 +154,16 @@ R17  e34d5f7  top B  8_eco            +10.7     0         +5.1       \-        0
 R16  0386dff  top A  sign-off (S14)   +11.8     0         +5.1       \-        0    7,831  ``signoff-s13-s14.rst``
 R17  0386dff  top B  sign-off (S14)   +10.7     0         +5.1       \-        0    7,826
 T7   0386dff  tile   sign-off (S14)   +17.1     0         +6.9       \-        0    3,592
+R18  7d5721d  top A  5_place          +28.8     0         -2.3       \-        \-   6,660  ``top-r18-mended-hub.rst``
+R18  7d5721d  top A  6_cts            -35.4     -86.4     10.0       \-        \-   7,798
+R18  7d5721d  top A  7_grt            +14.2     0         19.2       0         \-   8,025
+R18  7d5721d  top A  8_route          \-        \-        \-         \-        2    \-
+R18  1ec39ea  top A  8_eco            +20.4     0         +2.8       \-        2    8,025
+R18  7d5721d  top B  5_place          +26.0     0         -1.9       \-        \-   6,565
+R18  7d5721d  top B  6_cts            -65.1     -768      15.4       \-        \-   7,702
+R18  7d5721d  top B  7_grt            +10.3     0         20.1       0         \-   7,962
+R18  7d5721d  top B  8_route          \-        \-        \-         \-        4    \-
+R18  0a8c70c  top B  8_eco            -43.5     -532      +5.9       \-        4    7,962
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
