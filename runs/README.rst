@@ -164,6 +164,9 @@ R18  7d5721d  top B  6_cts            -65.1     -768      15.4       \-        \
 R18  7d5721d  top B  7_grt            +10.3     0         20.1       0         \-   7,962
 R18  7d5721d  top B  8_route          \-        \-        \-         \-        4    \-
 R18  0a8c70c  top B  8_eco            -43.5     -532      +5.9       \-        4    7,962
+R18  1ec39ea  top A  sign-off (S15)   +20.4     0         +2.8       \-        2    7,833  ``signoff-s15.rst``
+R18  1ec39ea  top B  sign-off (S15)   -43.5     -532      +5.3       \-        4    7,794
+T7   1ec39ea  tile   sign-off (S15)   +17.1     0         +6.9       \-        0    3,592
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -441,6 +444,10 @@ C26   871d7a7      ``.ci/run`` from a clean clone, eight threads, beside  CI PAS
                    the tile's detailed route
 C27   bd70861      ``.ci/run`` from a clean clone, eight threads at the   CI PASS in 1,835 s
                    lowest priority, beside B's detailed route
+S15   1ec39ea      ``make signoff`` on R18 in a build folder empty at     SIGNOFF RUN FAIL: tile **SIGNOFF PASS**; top A FAIL
+                   the start of the session                               (routing, lvs, electrical; open ir), top B FAIL
+                                                                          (routing, drc, lvs, slack; open ir); flat timing
+                                                                          fails on B; see ``signoff-s15.rst``
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with

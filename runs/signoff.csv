@@ -15,31 +15,33 @@ llrc_tile,timed_endpoints,17966
 llrc_tile,wire_length_um,138914
 llrc_top-reva,bench_llrs_per_100_cycles,4478
 llrc_top-reva,bench_readout_cycles,6
-llrc_top-reva,cell_area_um2,7831.24
+llrc_top-reva,bench_release_last_take_edge,3
+llrc_top-reva,cell_area_um2,7832.77
 llrc_top-reva,core_area_um2,128231
 llrc_top-reva,die_area_um2,138143
-llrc_top-reva,excepted_endpoints,2308
+llrc_top-reva,excepted_endpoints,2310
 llrc_top-reva,exceptions,20
-llrc_top-reva,hold_slack_ns,0.005092
+llrc_top-reva,hold_slack_ns,0.002781
 llrc_top-reva,max_delays_ns,0.941
 llrc_top-reva,period_ns,0.941
-llrc_top-reva,power_mw,332.722
-llrc_top-reva,setup_slack_ns,0.011812
-llrc_top-reva,synth_cells,31815
-llrc_top-reva,timed_endpoints,44045
-llrc_top-reva,wire_length_um,1.01075e+06
+llrc_top-reva,power_mw,332.725
+llrc_top-reva,setup_slack_ns,0.020419
+llrc_top-reva,synth_cells,31846
+llrc_top-reva,timed_endpoints,44049
+llrc_top-reva,wire_length_um,1.01105e+06
 llrc_top-revb,bench_llrs_per_100_cycles,4478
 llrc_top-revb,bench_readout_cycles,6
-llrc_top-revb,cell_area_um2,7825.6
+llrc_top-revb,bench_release_last_take_edge,3
+llrc_top-revb,cell_area_um2,7794.12
 llrc_top-revb,core_area_um2,117342
 llrc_top-revb,die_area_um2,127091
-llrc_top-revb,excepted_endpoints,2308
+llrc_top-revb,excepted_endpoints,2310
 llrc_top-revb,exceptions,20
-llrc_top-revb,hold_slack_ns,0.005114
+llrc_top-revb,hold_slack_ns,0.005265
 llrc_top-revb,max_delays_ns,0.941
 llrc_top-revb,period_ns,0.941
-llrc_top-revb,power_mw,333.455
-llrc_top-revb,setup_slack_ns,0.01071
-llrc_top-revb,synth_cells,31815
-llrc_top-revb,timed_endpoints,44045
-llrc_top-revb,wire_length_um,1.02838e+06
+llrc_top-revb,power_mw,333.307
+llrc_top-revb,setup_slack_ns,-0.04348
+llrc_top-revb,synth_cells,31846
+llrc_top-revb,timed_endpoints,44047
+llrc_top-revb,wire_length_um,1.01798e+06
