@@ -448,6 +448,7 @@ S15   1ec39ea      ``make signoff`` on R18 in a build folder empty at     SIGNOF
                    the start of the session                               (routing, lvs, electrical; open ir), top B FAIL
                                                                           (routing, drc, lvs, slack; open ir); flat timing
                                                                           fails on B; see ``signoff-s15.rst``
+C28   b00cdee      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 814 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
