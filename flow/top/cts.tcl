@@ -50,10 +50,19 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # Tile trunk
 # ----------------------------------------------------------------------------
-# A buffered H: the clock pin, one buffer over each half, one over each
-# column, then one beside each tile's clock pin. The south tile's buffer
-# stands in the channel above it. The tree builder refused this net on its
-# own (CTS-0065), so the trunk is placed here.
+# A buffered H: the clock pin, one leg buffer on the way to each half,
+# one buffer over each half, one over each column, then one beside each
+# tile's clock pin. The south tile's buffer stands in the channel above it.
+# The tree builder refused this net on its own (CTS-0065), so the trunk is
+# placed here.
+#
+# The leg buffers stand on the trunk's row halfway between the clock pin
+# and each half's buffer. Without them the root drove both halves over one
+# net of about 380 um, and R18 A's extracted route read 0.390 ns of slew at
+# clktile_half_0/A at the slow corner (0.293 ns on B), with the root
+# already in SLVT; the west tiles' clock came 30 to 50 ps later than the
+# east tiles', 38 ps later on B's extracted route than on its global route
+# (run R18). No trunk net may now span more than trunk_span_limit.
 proc trunk_buffer {name master x y input_net} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
@@ -78,10 +87,13 @@ foreach term $tile_terms {
     dict set column_x [expr {[string range [[$term getInst] getName] 7 end] % 4}] \
         [expr {double([$box xMin]) / $dbu}]
 }
+set root_x [expr {double([$port_box xMin]) / $dbu}]
 foreach half {0 1} {
     set west [dict get $column_x [expr {2 * $half}]]
     set east [dict get $column_x [expr {2 * $half + 1}]]
-    set half_net [trunk_buffer clktile_half_$half $trunk_master [expr {($west + $east) / 2}] $trunk_y $root_net]
+    set half_x [expr {($west + $east) / 2}]
+    set leg_net [trunk_buffer clktile_leg_$half $trunk_master [expr {($root_x + $half_x) / 2}] $trunk_y $root_net]
+    set half_net [trunk_buffer clktile_half_$half $trunk_master $half_x $trunk_y $leg_net]
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
         set x [dict get $column_x $column]
         set column_net [trunk_buffer clktile_column_$column $trunk_master $x $trunk_y $half_net]
@@ -98,6 +110,37 @@ foreach half {0 1} {
 }
 
 detailed_placement
+
+# Span of each trunk net: the half perimeter of its pins' locations
+set trunk_span_limit 240.0
+proc trunk_spans {limit} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set over  0
+    foreach inst [$block getInsts] {
+        if {![string match clktile_* [$inst getName]]} {
+            continue
+        }
+        set net [[clock_output_term $inst] getNet]
+        set box [[clock_output_term $inst] getBBox]
+        set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+        foreach term [$net getITerms] {
+            set box [$term getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]; set x1 [expr {max($x1, [$box xMax])}]
+            set y0 [expr {min($y0, [$box yMin])}]; set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+        utl::report [format "Trunk net %s: span %.1f um" [$net getName] $span]
+        if {$span > $limit} {
+            incr over
+        }
+    }
+    if {$over} {
+        utl::error FLW 94 "$over tile trunk nets span more than $limit um"
+    }
+}
+trunk_spans $trunk_span_limit
+
 estimate_parasitics -placement
 set ::clock_tree_built 1
 stage_read_sdc

@@ -161,7 +161,9 @@ proc eco_slow_nets {} {
         if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"} {
             continue
         }
-        if {$clock && (!$leaf || $worst <= $::eco_clock_slew)} {
+        # A clock net above the leaves is held to the data bound: R18 A's
+        # trunk net into clktile_half_0 read 0.390 ns (run R18)
+        if {$clock && ($leaf ? $worst <= $::eco_clock_slew : $worst <= $::eco_data_slew)} {
             continue
         }
         if {!$clock && ($worst <= $::eco_data_slew || [eco_on_clock $driver])} {

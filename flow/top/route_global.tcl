@@ -278,6 +278,15 @@ if {$ceiling_guides} {
 
 router_restore_vias
 
+# No guide may lead a net below M7 under a tile's obstruction (router.tcl);
+# a route that does is kept aside for reading, and the stage fails
+set under_tiles [router_check_guides $build_dir/7_grt.guide $report_dir/7_grt.tile_guides.rpt]
+utl::report "Guides below M7 under the tiles' obstructions: $under_tiles"
+if {$under_tiles} {
+    write_db $build_dir/7_grt.rejected.odb
+    utl::error FLW 97 "$under_tiles guides below M7 under the tiles' obstructions ($report_dir/7_grt.tile_guides.rpt)"
+}
+
 estimate_parasitics -global_routing
 stage_save 7_grt
 stage_report 7_grt

@@ -50,6 +50,19 @@ proc router_restore_vias {} {
 # each tile, and M6's off the gcell edge that crosses each tile's east and
 # west obstruction edge, so that no guide leads a net there.
 #
+# R18's detailed routes left M6 shorts with u_tile_1 on three nets, all of
+# one kind: the global route brought the net down an M7 column over the
+# tile and dropped it to M4 in the gcell column that the east edge of the
+# tile's obstruction cuts (x 300.96-301.53 um, the edge at 301.384 um),
+# to reach a buffer in the channel; _06476_ of A did so at y 121.98 um
+# (run R18). The router counts via stacks against no capacity, and the
+# edges of that column still held M4 capacity. M2 to M6 are therefore
+# closed in the two gcell columns at each east and west edge of a tile's
+# obstruction: the one that the edge cuts and the one inside it. The
+# north edge holds the tile's M5 pins and stays as it was; the south edge
+# gets the same two rows closed. router_check_guides then finds any guide
+# below M7 in a gcell under a tile's obstruction, but in its north row.
+#
 # The router's region adjustment takes a fraction off the edges of the
 # gcells inside the region, but at its first and last gcell column and row
 # only that fraction of the region's own tracks there, never less than one
@@ -78,6 +91,7 @@ proc router_close_tile_edges {} {
     }
     set closed_m7 0
     set closed_m6 0
+    set closed_inside 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -120,6 +134,101 @@ proc router_close_tile_edges {} {
         set_global_routing_region_adjustment \
             [list [expr {$x1 - $reach}] $low [expr {$x1 + $reach}] $high] -layer M6 -adjustment 1.0
         incr closed_m6 2
+        # M2 to M6: the gcells that the edge cuts and those inside them,
+        # the region reaching to the middle of the gcell beyond on each side
+        set gcell $::router_gcell
+        set east  [expr {floor($x1 / $gcell)}]
+        set west  [expr {floor($x0 / $gcell)}]
+        set south [expr {floor($y0 / $gcell)}]
+        set north [expr {floor($y1 / $gcell)}]
+        set boxes [list \
+            [list [expr {($east - 1.5) * $gcell}] [expr {($south - 0.5) * $gcell}] \
+                  [expr {($east + 1.5) * $gcell}] [expr {($north + 1.5) * $gcell}]] \
+            [list [expr {($west - 0.5) * $gcell}] [expr {($south - 0.5) * $gcell}] \
+                  [expr {($west + 2.5) * $gcell}] [expr {($north + 1.5) * $gcell}]] \
+            [list [expr {($west - 0.5) * $gcell}] [expr {($south - 0.5) * $gcell}] \
+                  [expr {($east + 1.5) * $gcell}] [expr {($south + 2.5) * $gcell}]]]
+        foreach box $boxes {
+            foreach layer {M2 M3 M4 M5 M6} {
+                set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+            }
+            incr closed_inside
+        }
     }
-    utl::report "Router: M7 closed on $closed_m7 strap columns over the tiles, M6 at $closed_m6 tile edges"
+    utl::report "Router: M7 closed on $closed_m7 strap columns over the tiles, M6 at $closed_m6 tile edges,\
+        M2 to M6 along $closed_inside tile edges"
+}
+
+# The router's gcell, in um: R18's guides lie on a grid of 0.57 um from
+# the die's origin
+set router_gcell 0.57
+
+# Guides on M1 to M6 in a gcell that a tile's M6 obstruction covers in part
+# or whole, but for the row that its north edge cuts, written to a report;
+# the obstruction closes M1 to M6. Returns their number.
+proc router_check_guides {guide_file report} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set gcell [expr {round($::router_gcell * $dbu)}]
+    set obstructions {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] origin_x origin_y
+        foreach box [[$inst getMaster] getObstructions] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+                lappend obstructions [list [$inst getName] [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+                                          [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+            }
+        }
+    }
+    if {![llength $obstructions]} {
+        utl::error FLW 95 "router_check_guides: no tile obstruction found"
+    }
+    set handle [open $guide_file]
+    set found {}
+    set net ""
+    set guides 0
+    while {[gets $handle line] >= 0} {
+        set fields [split [string trim $line]]
+        if {[llength $fields] == 1 && $fields ni {( )}} {
+            set net [lindex $fields 0]
+            continue
+        }
+        if {[llength $fields] != 5} {
+            continue
+        }
+        lassign $fields gx0 gy0 gx1 gy1 layer
+        incr guides
+        if {$layer ni {M1 M2 M3 M4 M5 M6}} {
+            continue
+        }
+        foreach obstruction $obstructions {
+            lassign $obstruction tile ox0 oy0 ox1 oy1
+            # gcells of the guide that the obstruction covers in part or
+            # whole, but for the row that its north edge cuts, where the
+            # tile's pins lie and the rest of the row is open
+            set cx0 [expr {max($gx0, $gcell * int(floor(double($ox0) / $gcell)))}]
+            set cy0 [expr {max($gy0, $gcell * int(floor(double($oy0) / $gcell)))}]
+            set cx1 [expr {min($gx1, $gcell * int(ceil(double($ox1) / $gcell)))}]
+            set cy1 [expr {min($gy1, $gcell * int(floor(double($oy1) / $gcell)))}]
+            if {$cx1 > $cx0 && $cy1 > $cy0} {
+                lappend found [format "%s %s (%.3f %.3f) (%.3f %.3f) inside %s" $net $layer \
+                                   [expr {double($cx0) / $dbu}] [expr {double($cy0) / $dbu}] \
+                                   [expr {double($cx1) / $dbu}] [expr {double($cy1) / $dbu}] $tile]
+            }
+        }
+    }
+    close $handle
+    set out [open $report w]
+    puts $out "Guides below M7 in gcells under a tile's obstruction: [llength $found] of $guides guides read"
+    foreach line $found {
+        puts $out $line
+    }
+    close $out
+    if {!$guides} {
+        utl::error FLW 96 "router_check_guides: no guide read from $guide_file"
+    }
+    return [llength $found]
 }
