@@ -566,8 +566,8 @@ Status levels and core reset          to ``hclk``  two-stage synchronizer, each 
 
 All crossing paths and the paths from ``rst_n`` are constrained to a maximum
 delay of one core period. The ``clk`` pin sits near the middle of the north edge.
-``hclk`` may stop while no START or RELEASE is pending, and STATUS and
-EVENTS follow once it runs again. Each tile builds its own clock tree from its ``clk`` pin, and the top balances
+``hclk`` may stop while no START or RELEASE is pending and ``rst_n`` stays
+high, and STATUS and EVENTS follow once it runs again. Each tile builds its own clock tree from its ``clk`` pin, and the top balances
 the tiles' clock pins against the hub's registers with the insertion delay of
 the tile's timing model. That model gives each input pin the cells' own
 slew limit of 320 ps, so that the top's repair and sign-off hold the nets
