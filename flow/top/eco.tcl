@@ -775,6 +775,120 @@ proc eco_edge_hold {} {
 eco_clock_hold eco_edge_hold "edge hold"
 eco_tile_clock_hold "tile input hold"
 
+# ----------------------------------------------------------------------------
+# Setup from the tiles
+# ----------------------------------------------------------------------------
+# R18 B's worst setup, -43.5 ps after the rounds above, ran from
+# u_tile_4's request view into the arbiters and rq_pop; that tile's clock
+# came 38 ps later on the extracted route than on the global route, and
+# the capture clock trials had nothing left to try (run R18). Where paths
+# from a tile stay under the setup margin, the tile's clock is taken
+# earlier: the buffers ahead of its clk pin, one at a time, one flavour
+# faster, up to eight levels up. A trial is kept only if that tile's
+# launches gain and the worst setup, the setup into the tiles with its
+# slew loss, the hub's hold, the hold from the tiles and the hold into
+# them stay within their margins or no worse.
+proc eco_tile_launch {} {
+    set worst {}
+    foreach end [find_timing_paths -path_delay max -corner slow -through $::eco_edge_pins \
+                     -group_path_count 400 -endpoint_path_count 1 -slack_max $::eco_setup_margin] {
+        set tile ""
+        foreach pin [[$end path] pins] {
+            if {[regexp {^(u_tile_\d+)/} [get_full_name $pin] -> tile]} {
+                break
+            }
+        }
+        if {$tile eq ""} {
+            continue
+        }
+        set slack [get_property $end slack]
+        if {![dict exists $worst $tile] || $slack < [dict get $worst $tile]} {
+            dict set worst $tile $slack
+        }
+    }
+    return $worst
+}
+
+proc eco_edge_setup_worst {} {
+    set worst 1e9
+    dict for {name slack} [lindex [eco_edge_setup] 0] {
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+proc eco_tile_clock_setup {label} {
+    global block eco_faster eco_setup_margin eco_hold_margin
+    set ends [eco_tile_launch]
+    if {![dict size $ends]} {
+        utl::report [format "ECO: %s, no tile launches under %.1f ps" $label $eco_setup_margin]
+        return
+    }
+    utl::report [format "ECO: %s, %d tiles launch under %.1f ps, worst %.1f ps" \
+                     $label [dict size $ends] $eco_setup_margin [eco_ends_worst $ends]]
+    set tried {}
+    for {set trial 1} {$trial <= 32 && [dict size $ends]} {incr trial} {
+        set candidate_move {}
+        set order {}
+        dict for {tile slack} $ends {
+            lappend order [list $slack $tile]
+        }
+        foreach entry [lsort -real -index 0 $order] {
+            set tile [lindex $entry 1]
+            set buffer [eco_clock_driver [$block findInst $tile]]
+            for {set level 0} {$level < 8 && $buffer ne ""} {incr level} {
+                set name [$buffer getName]
+                set master [eco_flavour [[$buffer getMaster] getName] $eco_faster]
+                if {$master ne "" && ![dict exists $tried $name]} {
+                    set candidate_move [list $name $master $tile]
+                    break
+                }
+                set buffer [eco_clock_driver $buffer]
+            }
+            if {[llength $candidate_move]} {
+                break
+            }
+        }
+        if {![llength $candidate_move]} {
+            break
+        }
+        lassign $candidate_move name master tile
+        dict set tried $name 1
+        set old_master   [[[$block findInst $name] getMaster] getName]
+        set setup_before [sta::worst_slack -max -corner slow]
+        set into_before  [eco_edge_setup_worst]
+        set hub_before   [eco_ends_worst [eco_hub_hold]]
+        set edge_before  [eco_ends_worst [eco_edge_hold]]
+        set tile_before  [eco_ends_worst [eco_tile_hold]]
+        set end_before   [dict get $ends $tile]
+        eco_swap [dict create $name $master]
+        set setup_after [sta::worst_slack -max -corner slow]
+        set into_after  [eco_edge_setup_worst]
+        set hub_after   [eco_ends_worst [eco_hub_hold]]
+        set edge_after  [eco_ends_worst [eco_edge_hold]]
+        set tile_after  [eco_ends_worst [eco_tile_hold]]
+        set ends_after  [eco_tile_launch]
+        set gained [expr {![dict exists $ends_after $tile] || [dict get $ends_after $tile] > $end_before}]
+        if {$gained && $setup_after >= min($setup_before, $eco_setup_margin)
+            && $into_after >= min($into_before, $eco_setup_margin)
+            && $hub_after >= min($hub_before, $eco_hold_margin)
+            && $edge_after >= min($edge_before, $eco_hold_margin)
+            && $tile_after >= min($tile_before, $eco_hold_margin)} {
+            set ends $ends_after
+            eco_state "$label $name"
+            utl::report [format "ECO: %s, %d tiles launch under %.1f ps, worst %.1f ps" \
+                             $label [dict size $ends] $eco_setup_margin [eco_ends_worst $ends]]
+        } else {
+            eco_swap [dict create $name $old_master]
+            utl::report [format "ECO: %s %s undone (setup %.1f, into tiles %.1f, hub hold %.1f,\
+                                 edge hold %.1f, tile hold %.1f ps)" $label $name $setup_after $into_after \
+                             $hub_after $edge_after $tile_after]
+        }
+    }
+}
+
+eco_tile_clock_setup "tile launch setup"
+
 # The hold rounds above judge a cell's room on the model's setup slack, so
 # setup into the tiles is counted again after them, and repaired again
 eco_edge_setup_repair "edge setup after hold"
