@@ -4,11 +4,12 @@
 #
 # The detailed route ends after 24 iterations with whatever it could not
 # clear. Where its report names a net, that net's guides are replaced by
-# the ones listed below for the revision and net, and the detailed route
-# runs again from the guides: it reads no wire of the routed database, so
-# the whole top is routed again, as deterministic as the first time. Where
-# no net of the report has guides listed, the routed database is copied and
-# its violations stand.
+# the ones listed below for the revision and net, that net's wires are
+# freed, and the detailed route runs again. It reads the routed database's
+# other wires: on R18 A its first iteration left 560 violations against
+# 23,242 in the first route's, but took 22 minutes and 26 GB, as a full
+# iteration does. Where no net of the report has guides listed, the routed
+# database is copied and its violations stand.
 
 source [file dirname [info script]]/setup.tcl
 
@@ -19,8 +20,8 @@ set variant $::env(VARIANT)
 #
 # R18 A: _06476_ runs from u_corner.g_row[2] down to a buffer in the
 # channel east of u_tile_1. Its global route dropped from M7 to M4 in the
-# gcell column at x = 300.96 to 301.53 um, inside the tile's M6
-# obstruction (east edge at 301.968 um), and every iteration left an M6
+# gcell column at x = 300.96 to 301.53 um, which the east edge of the
+# tile's M6 obstruction cuts (at 301.384 um), and every iteration left an M6
 # short there with the tile and its VSS. The column and the via stack move
 # two gcells east, into the channel.
 set fix_guides {
