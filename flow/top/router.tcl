@@ -58,10 +58,15 @@ proc router_restore_vias {} {
 # (run R18). The router counts via stacks against no capacity, and the
 # edges of that column still held M4 capacity. M2 to M6 are therefore
 # closed in the two gcell columns at each east and west edge of a tile's
-# obstruction: the one that the edge cuts and the one inside it. The
-# north edge holds the tile's M5 pins and stays as it was; the south edge
-# gets the same two rows closed. router_check_guides then finds any guide
-# below M7 in a gcell under a tile's obstruction, but in its north row.
+# obstruction, the one that the edge cuts and the one inside it, and in
+# the same two rows at its south edge. Closed so, the route still dropped
+# M7 to M5 in the row that the south edge cuts, 177 guides on A and 127
+# on B, all out of u_tile_0 to u_tile_3 into the channel below, since the
+# M5 edge south out of that row belongs to the row below it (run R19). The
+# column west of the west edge and the row south of the south edge are
+# therefore closed too. The north edge holds the tile's M5 pins and stays
+# as it was. router_check_guides then finds any guide below M7 in a gcell
+# under a tile's obstruction, but in its north row.
 #
 # The router's region adjustment takes a fraction off the edges of the
 # gcells inside the region, but at its first and last gcell column and row
@@ -134,19 +139,22 @@ proc router_close_tile_edges {} {
         set_global_routing_region_adjustment \
             [list [expr {$x1 - $reach}] $low [expr {$x1 + $reach}] $high] -layer M6 -adjustment 1.0
         incr closed_m6 2
-        # M2 to M6: the gcells that the edge cuts and those inside them,
-        # the region reaching to the middle of the gcell beyond on each side
+        # M2 to M6: the gcells that the edge cuts and those inside them, and
+        # at the west and south edges those outside them too, since the
+        # router gives the edge between two gcells to the gcell west or
+        # south of it; each region reaches to the middle of the gcell
+        # beyond on each side
         set gcell $::router_gcell
         set east  [expr {floor($x1 / $gcell)}]
         set west  [expr {floor($x0 / $gcell)}]
         set south [expr {floor($y0 / $gcell)}]
         set north [expr {floor($y1 / $gcell)}]
         set boxes [list \
-            [list [expr {($east - 1.5) * $gcell}] [expr {($south - 0.5) * $gcell}] \
+            [list [expr {($east - 1.5) * $gcell}] [expr {($south - 1.5) * $gcell}] \
                   [expr {($east + 1.5) * $gcell}] [expr {($north + 1.5) * $gcell}]] \
-            [list [expr {($west - 0.5) * $gcell}] [expr {($south - 0.5) * $gcell}] \
+            [list [expr {($west - 1.5) * $gcell}] [expr {($south - 1.5) * $gcell}] \
                   [expr {($west + 2.5) * $gcell}] [expr {($north + 1.5) * $gcell}]] \
-            [list [expr {($west - 0.5) * $gcell}] [expr {($south - 0.5) * $gcell}] \
+            [list [expr {($west - 1.5) * $gcell}] [expr {($south - 1.5) * $gcell}] \
                   [expr {($east + 1.5) * $gcell}] [expr {($south + 2.5) * $gcell}]]]
         foreach box $boxes {
             foreach layer {M2 M3 M4 M5 M6} {
