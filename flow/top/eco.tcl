@@ -13,7 +13,7 @@
 source [file dirname [info script]]/setup.tcl
 
 kit_read_liberty {slow fast}
-read_db $build_dir/8_fix.odb
+read_db $build_dir/8_route.odb
 kit_set_rc
 kit_dont_use
 set block [ord::get_db_block]
@@ -876,8 +876,12 @@ proc eco_tile_clock_setup {label} {
             && $tile_after >= min($tile_before, $eco_hold_margin)} {
             set ends $ends_after
             eco_state "$label $name"
-            utl::report [format "ECO: %s, %d tiles launch under %.1f ps, worst %.1f ps" \
-                             $label [dict size $ends] $eco_setup_margin [eco_ends_worst $ends]]
+            if {[dict size $ends]} {
+                utl::report [format "ECO: %s, %d tiles launch under %.1f ps, worst %.1f ps" \
+                                 $label [dict size $ends] $eco_setup_margin [eco_ends_worst $ends]]
+            } else {
+                utl::report [format "ECO: %s, no tile launches under %.1f ps" $label $eco_setup_margin]
+            }
         } else {
             eco_swap [dict create $name $old_master]
             utl::report [format "ECO: %s %s undone (setup %.1f, into tiles %.1f, hub hold %.1f,\
@@ -934,9 +938,9 @@ stage_report 8_eco
 # Extraction dropped the detailed route's patch wires from this session's
 # database, and a database saved from it failed sign-off's route check on
 # M2 to M7 (run S7). The swaps are therefore made again on a fresh copy of
-# the routed database (route_fix.tcl), which is written instead.
+# the routed database, which is written instead.
 set copy [odb::dbDatabase_create]
-odb::read_db $copy $build_dir/8_fix.odb
+odb::read_db $copy $build_dir/8_route.odb
 set copy_block [[$copy getChip] getBlock]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -9,8 +9,6 @@
 #   5_trial_grt.odb  global route of the placed top, before the clock tree,
 #                    with the hub's track use
 #   6_cts.odb to 9_final.odb, 9_final.gds with the tiles' layout merged,
-#   8_fix.odb        the nets that the detailed route left in violation,
-#                    routed again on listed guides (a copy where none is left)
 #   8_eco.odb        threshold-flavour repair on the detailed route's
 #                    extracted parasitics, every wire kept,
 #   9_final.v and 9_final.spef
@@ -123,8 +121,7 @@ $(eval $(call top_stage,$(1),5_trial_grt,5_place.odb,route_trial.tcl,trial-grt))
 $(eval $(call top_stage,$(1),6_cts,5_place.odb,cts.tcl,cts,flow/top/balance.tcl))
 $(eval $(call top_stage,$(1),7_grt,6_cts.odb,route_global.tcl,grt,flow/top/router.tcl flow/top/balance.tcl))
 $(eval $(call top_stage,$(1),8_route,7_grt.odb,route_detail.tcl,drt,,$(ROUTE_LOCK),$(top_ROUTE_THREADS)))
-$(eval $(call top_stage,$(1),8_fix,8_route.odb,route_fix.tcl,fix,,$(ROUTE_LOCK),$(top_ROUTE_THREADS)))
-$(eval $(call top_stage,$(1),8_eco,8_fix.odb,eco.tcl,eco,$(TILE_ARCS)))
+$(eval $(call top_stage,$(1),8_eco,8_route.odb,eco.tcl,eco,$(TILE_ARCS)))
 $(eval $(call top_stage,$(1),9_final,8_eco.odb,final.tcl,final,$(TILE_GDS)))
 
 $(BUILD)/top_$(1)/9_final.gds: $(BUILD)/top_$(1)/9_final.odb
