@@ -167,6 +167,14 @@ R18  0a8c70c  top B  8_eco            -43.5     -532      +5.9       \-        4
 R18  1ec39ea  top A  sign-off (S15)   +20.4     0         +2.8       \-        2    7,833  ``signoff-s15.rst``
 R18  1ec39ea  top B  sign-off (S15)   -43.5     -532      +5.3       \-        4    7,794
 T7   1ec39ea  tile   sign-off (S15)   +17.1     0         +6.9       \-        0    3,592
+R19  9d0788b  top A  6_cts            -21.5     -38.0     11.0       \-        \-   7,794  ``top-r19-tile-edges.rst``
+R19  cf20ce8  top A  7_grt            +14.0     0         20.1       0         \-   8,022
+R19  cf20ce8  top A  8_route          \-        \-        \-         \-        0    \-
+R19  72f2353  top A  8_eco            +11.9     0         +5.9       \-        0    8,022
+R19  9d0788b  top B  6_cts            -58.9     -600      17.0       \-        \-   7,699
+R19  cf20ce8  top B  7_grt            +12.7     0         19.9       0         \-   7,957
+R19  cf20ce8  top B  8_route          \-        \-        \-         \-        0    \-
+R19  72f2353  top B  8_eco            -20.1     -116      +5.3       \-        0    7,957
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
