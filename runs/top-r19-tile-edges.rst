@@ -124,8 +124,9 @@ folder. It repaired setup by sizing alone, with every other cell locked,
 for an incremental route of the changed nets. Its repair went from -20.1
 to -14.1 ps before any routing. Buffering in that repair stopped with
 RSZ-0074 ("failed to build tree from global routes"), with the
-parasitics read before or after the router was opened. The script was not
-kept and its route was not run.
+parasitics read before or after the router was opened. With the repair
+moved ahead of the router, it stopped with signal 11 before its first
+move. The script was not kept and its route was not run.
 
 Not run
 =======
