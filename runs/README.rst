@@ -175,6 +175,9 @@ R19  9d0788b  top B  6_cts            -58.9     -600      17.0       \-        \
 R19  cf20ce8  top B  7_grt            +12.7     0         19.9       0         \-   7,957
 R19  cf20ce8  top B  8_route          \-        \-        \-         \-        0    \-
 R19  72f2353  top B  8_eco            -20.1     -116      +5.3       \-        0    7,957
+R19  8b8a6fa  top B  sign-off (S16)   -20.1     -116      +5.3       \-        0    7,789  ``signoff-s16.rst``
+R19  025efa1  top A  sign-off (S16)   +11.9     0         +5.9       \-        0    7,830
+T7   8b8a6fa  tile   sign-off (S16)   +17.1     0         +6.9       \-        0    3,592
 ===  =======  =====  ===============  ========  ========  =========  ========  ===  =====  ===============================
 
 The analysis of the request FIFO's reserve (R1) is in
@@ -457,6 +460,12 @@ S15   1ec39ea      ``make signoff`` on R18 in a build folder empty at     SIGNOF
                                                                           (routing, drc, lvs, slack; open ir); flat timing
                                                                           fails on B; see ``signoff-s15.rst``
 C28   b00cdee      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 814 s
+R19   cf20ce8      ``make top_reva-final top_revb-final`` from the clock  both routes clean in iteration 7; A +11.9 / +5.9 ps,
+                   tree on, the flavour repair at 72f2353                 B -20.1 / +5.3 ps after the flavour repair; see
+                                                                          ``top-r19-tile-edges.rst``
+S16   8b8a6fa      ``make signoff`` on R19; A's run repeated alone at     tile **SIGNOFF PASS**; A SIGNOFF OPEN (ir); B
+                   025efa1 after the kernel killed it for memory          SIGNOFF OPEN (ir, slack); flat timing passes on
+                                                                          both; see ``signoff-s16.rst``
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
