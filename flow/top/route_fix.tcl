@@ -3,9 +3,9 @@
 # ============================================================================
 #
 # Not a stage of the build. It was the stage 8_fix between 8_route and
-# 8_eco from commit bd70861 to commit 5bd85fd; its reroute ran at commit
-# 0a8c70c (R18 A) and stopped with DRT-1231, and it copied the route
-# otherwise. Since run R19 the global route keeps every guide below M7 out
+# 8_eco from commit bd70861 until commit 72f2353 took it out. Its reroute
+# ran at commit 0a8c70c (R18 A) and stopped with DRT-1231, and it copied
+# the route otherwise. Since run R19 the global route keeps every guide below M7 out
 # of the tiles' obstructions (router.tcl) and both routes end clean, so
 # the stage was taken out. To run it, put it back into top.mk between
 # 8_route and 8_eco, with 8_eco reading 8_fix.odb.
