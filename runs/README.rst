@@ -466,6 +466,8 @@ R19   cf20ce8      ``make top_reva-final top_revb-final`` from the clock  both r
 S16   8b8a6fa      ``make signoff`` on R19; A's run repeated alone at     tile **SIGNOFF PASS**; A SIGNOFF OPEN (ir); B
                    025efa1 after the kernel killed it for memory          SIGNOFF OPEN (ir, slack); flat timing passes on
                                                                           both; see ``signoff-s16.rst``
+C29   025efa1      ``.ci/run`` from a clean clone, eight threads at low   CI PASS in 1,125 s
+                   priority, beside A's repeated sign-off run
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
