@@ -64,8 +64,9 @@ The open lines are listed below.
    fail drop/VSS: 3.9743 % (at most 1.5), 27.8 mV at u_tile_7 (536.397, 38.94) [open: tool: ...]
 
 B's setup is read through the tile's timing model. Flat timing
-(``make flat-timing``, both netlists with their own parasitics) reads the
-same tile edge at +2.5 ps. On B's final route the tile trunk's worst slew is
+(``make flat-timing``, both netlists with their own parasitics) puts the
+worst path from ``u_tile_4`` into the hub at +2.5 ps. Whether it ends at
+the same register was not read. On B's final route the tile trunk's worst slew is
 119.3 ps, at ``clktile_leg_0/A``, and the tiles' clock pins arrive at
 224.7 to 261.4 ps at the slow corner. On R18 B they were 293 ps at
 ``clktile_half_0/A`` and 246 to 299 ps. These were read by an STA
