@@ -468,6 +468,7 @@ S16   8b8a6fa      ``make signoff`` on R19; A's run repeated alone at     tile *
                                                                           both; see ``signoff-s16.rst``
 C29   025efa1      ``.ci/run`` from a clean clone, eight threads at low   CI PASS in 1,125 s
                    priority, beside A's repeated sign-off run
+C30   c2b5e79      ``.ci/run`` from a clean clone, eight threads, alone   CI PASS in 658 s
 ====  ===========  =====================================================  ===================================================
 
 T1 and T2 ran ``make tile-place`` (T2 on to ``make tile-drt``) with
