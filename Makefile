@@ -284,12 +284,13 @@ ci:
 # The two revisions build side by side, eight threads each. The tile's
 # sign-off run and the project's own checks come first, side by side: the
 # top's runs take the tile's power and verdict from it. The two top runs
-# then start a minute apart, so that they never write runs/signoff.csv at
-# once, and run alone, since beside the own checks the machine's memory ran
-# out and the kernel stopped one of their router checks (run S6). The drop
-# check ir-spread follows, as it reads the top runs' instance powers. Each
-# step has its log in $(SIGNOFF_LOGS).
+# then run one after the other, on every thread: beside the own checks the
+# machine's memory ran out and the kernel stopped one of their router
+# checks (run S6), and side by side it stopped one of them (run S16). The
+# drop check ir-spread follows, as it reads the top runs' instance powers.
+# Each step has its log in $(SIGNOFF_LOGS).
 SIGNOFF_THREADS ?= 7
+TOP_SIGNOFF_THREADS ?= 14
 OWN_THREADS     ?= 3
 SIGNOFF_LOGS     = $(BUILD)/signoff/logs
 OWN_CHECKS      ?= scan-check-tile scan-check-top_reva scan-check-top_revb \
@@ -309,10 +310,8 @@ signoff:
 	wait; \
 	for variant in reva revb; do \
 	    run llrc_top-$$variant $(SIGNOFF) run signoff/llrc_top.toml -D variant=$$variant --record \
-	        -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/llrc_top-$$variant & \
-	    sleep 60; \
+	        -j $(TOP_SIGNOFF_THREADS) --out $(BUILD)/signoff/llrc_top-$$variant; \
 	done; \
-	wait; \
 	for check in $(LAST_CHECKS); do \
 	    run $$check $(MAKE) --no-print-directory $$check NUM_THREADS=$(OWN_THREADS); \
 	done; \

@@ -10,6 +10,115 @@ source $flow_dir/top/balance.tcl
 stage_open 6_cts.odb placement 1
 
 # ----------------------------------------------------------------------------
+# Tile output buffers
+# ----------------------------------------------------------------------------
+# Each tile output is driven by the tile's own cell, which the top's repair
+# cannot size or buffer: on the global route of run X36, repaired on the
+# setup estimate below, u_tile_4/rq_tile[5] still drove 26.8 fF over about
+# 150 um to its first buffer, at 514.3 ps from the tile's clock pin against
+# about 405 ps at 2 fF (the tile model's table, 3.2 ps a fF rising), and
+# setup stayed at -78.7 ps on that estimate. 636 of the 1,440 connected
+# tile outputs of that route of B reach a load over 50 um away. Each output whose
+# farthest load lies over tile_output_distance from its pin therefore gets
+# a buffer of the top's own beside the pin, which drives the net, so that
+# the tile drives one short stub and the repair can size the rest.
+set tile_output_distance 25.0
+set tile_output_buffer   BUFx6f_ASAP7_75t_R
+
+proc term_centre {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffer_tile_outputs {distance master_name} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 99 "no master $master_name for the tile output buffers"
+    }
+    set row    [expr {round($::row_height * $dbu)}]
+    set count  0
+    set tiles  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "llrc_tile"} {
+            continue
+        }
+        incr tiles
+        set tile_box [$inst getBBox]
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} {
+                continue
+            }
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]]} {
+                utl::error FLW 100 "tile output net [$net getName] reaches a port"
+            }
+            lassign [term_centre $term] px py
+            set loads {}
+            set far   0
+            foreach load [$net getITerms] {
+                if {$load eq $term} {
+                    continue
+                }
+                lassign [term_centre $load] lx ly
+                set far [expr {max($far, abs($lx - $px) + abs($ly - $py))}]
+                lappend loads $load
+            }
+            if {![llength $loads] || $far <= $distance * $dbu} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block $master tile_out_$count]
+            set wire   [odb::dbNet_create $block tile_out_net_$count]
+            $wire setSigType SIGNAL
+            foreach load $loads {
+                $load disconnect
+                $load connect $wire
+            }
+            [clock_input_term $buffer] connect $net
+            [clock_output_term $buffer] connect $wire
+            # One row outside the tile edge nearest to the pin
+            set bx [expr {$px - [$master getWidth] / 2}]
+            if {$py - [$tile_box yMin] < [$tile_box yMax] - $py} {
+                set by [expr {[$tile_box yMin] - 2 * $row}]
+            } else {
+                set by [expr {[$tile_box yMax] + $row}]
+            }
+            $buffer setLocation $bx $by
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+    }
+    if {!$tiles} {
+        utl::error FLW 101 "no tile instance found for the tile output buffers"
+    }
+    return $count
+}
+
+set tile_outputs [buffer_tile_outputs $tile_output_distance $tile_output_buffer]
+utl::report "Tile outputs buffered at their pins: $tile_outputs"
+detailed_placement
+set moved 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+for {set i 0} {$i < $tile_outputs} {incr i} {
+    set inst [[ord::get_db_block] findInst tile_out_$i]
+    lassign [$inst getLocation] x y
+    set net  [[clock_input_term $inst] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [term_centre $term] px py
+        }
+    }
+    set moved [expr {max($moved, double(abs($x - $px) + abs($y - $py)) / $dbu)}]
+}
+utl::report [format "Tile output buffers: farthest %.1f um from their pins" $moved]
+estimate_parasitics -placement
+stage_read_sdc
+
+# ----------------------------------------------------------------------------
 # Slew and load ahead of the route
 # ----------------------------------------------------------------------------
 # Each buffer that repair adds after the route makes the router count its
@@ -82,30 +191,67 @@ global_route \
 # limit (2 on A, 20 on B), while resistance and the layers taken matched
 # within a few percent (run X20). Slew and load are therefore repaired on
 # an estimate with each layer's capacitance near its 90th percentile on
-# those routes, and setup and hold on the platform's values, after the slew
-# repair's nets are routed.
+# those routes (dense_rc).
+#
+# Setup repaired on the platform's values met at the route and missed once
+# extracted: R19 B went from +12.7 ps to -77.0 ps, and A from +14.0 ps to
+# -37.4 ps, with the long nets from the tiles to the hub carrying 22 to 36%
+# more capacitance extracted. On the dense estimate the same routes read
+# -111.4 ps (B) and -102.2 ps (A), too low. Over the nets above 20 fF on
+# the platform's values, extraction put each net's capacitance a fraction
+# of the way from the platform's figure to the dense one: at the 75th
+# percentile 0.73 of the way on B and 0.67 on A (run X35). Setup is
+# therefore repaired on each layer's capacitance three quarters of the way
+# from the platform's value to the dense one (setup_rc), and hold on the
+# platform's values, after the setup repair's nets are routed: less
+# capacitance gives hold the earlier data.
 set dense_layer_c {M2 0.190 M3 0.180 M4 0.240 M5 0.172 M6 0.250 M7 0.260}
+set setup_dense_share 0.75
 
 # The platform's layer resistance stays; set_layer_rc takes both values.
-proc dense_rc {} {
+# Each layer's capacitance is the platform's value plus the given share of
+# the way to its value in dense_layer_c. With signal_wire set, the signal
+# wire value of placement estimates, which the nets that repair changes
+# get, grows by the ratio of the layers' mean capacitance to the platform's.
+proc layer_rc {share {signal_wire 0}} {
     kit_set_rc
     set handle [open $::kit_dir/setRC.tcl]
     set text [read $handle]
     close $handle
+    set sum0 0.0
+    set sum  0.0
     foreach {layer c} $::dense_layer_c {
-        if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) " $text match r]} {
-            utl::error FLW 81 "no resistance of $layer in the platform's layer RC"
+        if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text match r c0]} {
+            utl::error FLW 81 "no resistance and capacitance of $layer in the platform's layer RC"
         }
-        set_layer_rc -layer $layer -resistance $r -capacitance $c
+        set c1 [expr {$c0 + $share * ($c - $c0)}]
+        set_layer_rc -layer $layer -resistance $r -capacitance $c1
+        set sum0 [expr {$sum0 + $c0}]
+        set sum  [expr {$sum + $c1}]
+    }
+    if {$signal_wire} {
+        if {![regexp -line "^set_wire_rc -signal -resistance (\\S+) -capacitance (\\S+)" $text match r c0]} {
+            utl::error FLW 98 "no signal wire resistance and capacitance in the platform's layer RC"
+        }
+        set_wire_rc -signal -resistance $r -capacitance [expr {$c0 * $sum / $sum0}]
     }
 }
 
+proc dense_rc {} {
+    layer_rc 1.0
+}
+
+proc setup_rc {} {
+    layer_rc $::setup_dense_share 1
+}
+
 # The routed estimate of one RC set is written and read back over placement
-# estimates on the platform's values, which the nets that repair changes get
-proc routed_parasitics {name {rc kit_set_rc}} {
+# estimates on the values of placement_rc, which the nets that repair
+# changes get
+proc routed_parasitics {name {rc kit_set_rc} {placement_rc kit_set_rc}} {
     $rc
     estimate_parasitics -global_routing -spef_file $::build_dir/7_grt.$name.spef
-    kit_set_rc
+    $placement_rc
     estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $::build_dir/7_grt.${name}_$corner.spef
@@ -147,7 +293,13 @@ proc routed_repair {name} {
         global_route -start_incremental -resistance_aware
         routed_parasitics $name
     }
+    routed_parasitics $name.setup setup_rc setup_rc
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
+    detailed_placement
+    global_route -end_incremental -resistance_aware -congestion_report_file $::report_dir/7_grt.congestion_$name.setup.rpt -verbose
+
+    global_route -start_incremental -resistance_aware
+    routed_parasitics $name
     unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
     repair_timing -hold -hold_margin $::hold_margin -verbose
     kit_dont_use
@@ -290,3 +442,10 @@ if {$under_tiles} {
 estimate_parasitics -global_routing
 stage_save 7_grt
 stage_report 7_grt
+
+# The same route on the setup estimate, for the record
+setup_rc
+estimate_parasitics -global_routing
+stage_read_sdc
+stage_report 7_grt.setup
+kit_set_rc
